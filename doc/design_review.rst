@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed against the customer's requirements before any design
+work, by readers who had no part in it and who reported only faults they could
+show with a failing case. Findings R1 to R9 come from the review of the first
+plan. Findings S1 to S5 come from a second review of the plan. Every finding
+held, and each was fixed in the Kumamoto-DEM specification and the
+Kumamoto-DEM interface document, with no requirement eased. The last column
+names the bench run or layout run that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At L = 14 stage Q's adder tree arrives at about 1,121 ps of 1,176. A
+       register added inside stage Q or C would make h_3 v[n-2] or h_2 v[n-1]
+       arrive one decision late, and every cost would be wrong.
+     - high
+     - Stages C and Q are specified as loops of two and three cycles that take
+       no extra register. Stage Q registers the four sums with h_1 and h_2, so
+       stage C picks its two sums with no adder (about 837 ps).
+     - Tile bench run random at the chosen L. Placed timing at SS, with the
+       worst stage V, C and Q paths listed in the runs/ record of the first
+       tile placement.
+   * - R2
+     - The wake-up reload of a channel ends before pclk learns of it, so an
+       APB write to h_5 of that channel lands in mid-copy. Or ``presetn``
+       clears the store during the last words and the loader still swaps. The
+       tile then runs a mixed bank.
+     - high
+     - Every load takes the store by request and grant, and store writes to
+       the granted channel wait with PREADY low. The loader swaps only if it
+       still sees the grant a synchronizer delay after the last word, and an
+       abandoned load leaves the old active bank. A reset of either domain
+       ends the grant.
+     - Top bench runs store_race, srst and resets.
+   * - R3
+     - The sequencer's flops are on chain 16, so shifting toggles
+       ``pmic_dem_en``. VDD_DEM drops in mid-shift, the tile chains lose their
+       data, and with the clamps open the DAC registers and ``scan_out`` go
+       unknown.
+     - medium
+     - ``pmic_dem_en`` is forced high in ``test_mode`` by a gate after its
+       flop. The tile scan-out clamps pass only while the raw
+       ``pmic_dem_good`` is high, and the DAC clamps follow S4.
+     - Top bench run scanpath. The scan shift simulation through all chains,
+       and the clamp simulation in ``test_mode`` with VDD_DEM off.
+   * - R4
+     - The LSBs are one register short of the enables, so a ramp leaves the
+       tile as k[m] x 4096 + lsb[m+1].
+     - medium
+     - An LSB register beside V.
+     - Tile bench run extremes (ramp and step). Top bench run powerup, bit
+       exact in every tile.
+   * - R5
+     - VDD comes up with ``srst_n`` low but no sclk. The synchronous resets do
+       nothing, so ``pmic_dem_en``, the clamp enables and the DAC registers are
+       unknown, and the PMIC can be enabled with the clamps open.
+     - medium
+     - The reset synchronizers use the kit's asynchronous-reset flop, and their
+       output forces ``pmic_dem_en`` low and every clamp closed through gates.
+       The reset lengths are specified with the clock running.
+     - The four-state simulation of the top with ``srst_n`` low and sclk
+       stopped, then with sclk running.
+   * - R6
+     - ``pmic_dem_good`` falls during the settle count, a load or the latency
+       wait, and the sequencer still opens the clamps onto a dead rail. After a
+       power-down followed at once by a power-up, the old high value is taken
+       as good. A clamp behind a synchronizer closes late.
+     - high
+     - Good is watched in every state after it was first seen, and a fall
+       closes the clamps, resets and stops the tiles, ends any grant and locks
+       the sequencer off. After lowering ``pmic_dem_en`` the sequencer waits
+       for good low and the full off time. The reaction time and the PMIC
+       warning time are specified.
+     - Top bench run pmic. The clamp simulation, which measures the cycles from
+       the fall to closed clamps.
+   * - R7
+     - A seed of 0 is a legal write and a likely reset value. A zero LFSR
+       never moves, so every tie goes the same way with no error.
+     - medium
+     - The tile and the model load a seed of 0 as 16'hACE1, and the store's
+       seed field resets to 16'hACE1.
+     - Tile bench run swap (seed zero through a stretch of ties). Top bench run
+       apb (seed reset value).
+   * - R8
+     - At about 10 mW per tile, with two VDD_DEM and two VSS bumps per tile,
+       a sheet model of M8 and M9 gives 2.1 to 2.6% drop in the top against
+       its first share of 1.8%.
+     - high
+     - VDD_DEM takes the diagonal pair of L sites and VSS the third and the
+       notch site. M8 and M9 over the tiles go almost wholly to VDD_DEM and
+       VSS. The split becomes 0.4% tile and 2.0% top at the peak workload, and
+       an IR run on the placed top decides the spine's height.
+     - The early IR run on the placed top (runs/ record). The sign-off IR check
+       at both levels.
+   * - R9
+     - A tile pitch of about 111 um against the 50 um array leaves one bump
+       column off the tiles. At the wrong origin it falls in an edge margin,
+       and the far end of the spine is about 330 um from any VDD bump.
+     - medium
+     - The x origin puts the free column in the channel between tile columns
+       1 and 2, and VDD runs on M8 over the whole die and along the spine.
+     - The same early IR run, on VDD.
+   * - S1
+     - A load requests its grant while an APB transfer is in progress, and
+       ``presetn`` alone is pulsed before the grant. The pclk side leaves reset
+       waiting for busy to fall, while the sclk side, which never saw a grant,
+       keeps busy high. The load does not end, and each store write holds PREADY
+       low.
+     - high
+     - The pclk reset state is synchronized into sclk. While the loader sees
+       it, it withdraws its request, ends as abandoned and clears busy. The
+       minimum ``presetn`` length covers that exchange, and there is no
+       automatic retry.
+     - Top bench runs prst and resets.
+   * - S2
+     - ``srst_n`` alone clears the sequencer while POWER_REQ stays 1. The
+       sequencer raises ``pmic_dem_en`` again at once, and a slow PMIC still
+       shows the old good, so the tiles are clocked, loaded and unclamped on a
+       dipping rail.
+     - high
+     - OFF_WAIT is the sequencer's reset state. It is left only once the
+       synchronizer has filled, good is seen low and the full off time has
+       been counted.
+     - Top bench run srst, with a PMIC model that drops good slowly.
+   * - S3
+     - ``presetn`` during the power-up load of channel 3 abandons it. The
+       tile has no old bank to keep, and the sequencer either opens the clamps
+       on code 0 with no error, waits for a swap forever, or reloads the
+       cleared store.
+     - medium
+     - The loader reports done and abandoned separately. After an abandoned
+       power-up load the sequencer keeps the clamps closed in LOAD_HOLD,
+       raises FAULT and LOAD_ABANDONED, and powers up again only when software
+       has rewritten the store and set POWER_REQ. In the case as given,
+       ``presetn`` also clears POWER_REQ, so the sequencer leaves LOAD_HOLD
+       for POWER_DOWN within a few cycles and the clamps never open.
+     - Top bench run abandon (``presetn`` during each power-up load, and a
+       load abandoned while on, which keeps the old bank).
+   * - S4
+     - In ``test_mode`` all 216 DAC clamps stay closed, so the DAC registers
+       capture 0 whatever the tile drives. An open wire on ``element_en[3]``
+       of tile 5 gives the same scan result as a good part, and the DAC
+       registers toggle in shift anyway.
+     - medium
+     - In ``test_mode`` the DAC clamps follow their scanned clamp-enable
+       flops, gated by the raw ``pmic_dem_good``, so capture patterns test
+       them open and closed.
+     - Top bench run scanpath. The scan shift simulation.
+   * - S5
+     - The first plan delayed the bank select for taps 1 and 2 to stage C.
+       At a swap, stage Q of the first new decision then mixes new taps 3 to L
+       with old h_1 and h_2, and the wrong vector stays in the history.
+     - high
+     - All taps, h_1 + h_2 and the LFSR come from stage Q's cycle, and the
+       select is not delayed between stages. The first decision with the new
+       bank is the one registered three edges after the swap.
+     - Tile bench run swap (swaps during traffic, bit exact against the
+       model).
+
+Noted, not a fault
+------------------
+
+The first review counted the tile at about 26,500 instances before buffering,
+and the four sums of R1 add registers, so the first synthesis will probably put
+the tile above 26,000 even at L = 8. The planned size is then corrected with the
+measured figures, and the outline and bump rows are derived again. This is
+covered by the synthesis counts at each L tried, recorded in runs/ and in the
+specification's Sizing section.
