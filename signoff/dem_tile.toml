@@ -24,3 +24,47 @@ reason = "scan flops are swapped in and stitched by the flow after the first glo
 
 [power]
 workload = "test=workload"
+
+# port budgets of the tile, derived from the top's floorplan in the plan
+[[timing.port]]
+name = "sample"
+input_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["rst_n", "coef_we", "coef_addr", "coef_data", "coef_swap", "test_mode", "scan_en"]
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "sclk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["element_en", "lsb"]
+output_ns = [0.0, 0.6]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.47]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 10
