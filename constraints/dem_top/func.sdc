@@ -1,0 +1,7 @@
+# dem_top, functional mode
+
+source [file join [file dirname [info script]] clocks.sdc]
+
+# Scan pins are idle here and keep 40% of sclk.
+set scan_budget 470
+source [file join [file dirname [info script]] ports.sdc]

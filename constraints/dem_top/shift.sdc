@@ -1,0 +1,21 @@
+# dem_top, scan shift mode
+
+create_clock -name tclk -period 10000 [get_ports tclk]
+set sample_clock tclk
+set apb_clock tclk
+
+# Scan shift: dem_clock_mux gives tclk to both domains and every flop takes its scan input
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# The tester holds VDD_DEM up while it shifts, since the tile chains need it, so the raw
+# pmic_dem_good that opens the scan-out clamps stays high.
+set_case_analysis 1 [get_ports pmic_dem_good]
+
+# sclk and pclk reach only the functional side of dem_clock_mux, which test_mode blocks here;
+# the zero delay keeps every input constrained.
+set_input_delay -clock tclk 0 [get_ports {sclk pclk}]
+
+# The tester gets 30% of tclk on each scan pin.
+set scan_budget 3000
+source [file join [file dirname [info script]] ports.sdc]
