@@ -4,7 +4,7 @@
 // as stages Q (filter sums), C (pair compare) and V (rank and select), each reading the
 // decision register directly, so the cost of every decision uses all previous decisions.
 module dem_tile #(
-    parameter TAPS = 10
+    parameter TAPS = 14
 ) (
     input  wire         sclk,
     input  wire         rst_n,
@@ -15,7 +15,9 @@ module dem_tile #(
     input  wire         coef_swap,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire         test_mode,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire         scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [1:0]   scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [1:0]   scan_out,
@@ -23,7 +25,7 @@ module dem_tile #(
     output wire [11:0]  lsb
 );
 
-    // Scan chains are stitched after placement, so the scan ports and test_mode are
+    // Scan chains are stitched after placement, so scan_in, scan_out and test_mode are
     // not connected here.
     assign scan_out = 2'b00;
 

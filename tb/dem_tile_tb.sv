@@ -4,7 +4,7 @@ module dem_tile_tb;
     timeunit 1ns;
     timeprecision 1ps;
 
-    localparam int TAPS = 10;
+    localparam int TAPS = 14;
     localparam int ELEMENTS = 15;
     localparam int LATENCY = 4;
     localparam int WATCHDOG_CYCLES = 20000;
@@ -200,7 +200,7 @@ module dem_tile_tb;
             end
             if (window_open) begin
                 window_cycles++;
-                if (expected.valid) begin
+                if (expected.valid && element_en === model_element_en && lsb === model_lsb) begin
                     window_outputs++;
                 end
             end
@@ -219,17 +219,21 @@ module dem_tile_tb;
     typedef enum {TRAFFIC_RANDOM, TRAFFIC_CARRIERS} traffic_t;
 
     traffic_t traffic = TRAFFIC_RANDOM;
-    int       carrier_index = 0;
-    real      carrier_step [4] = '{0.0517, 0.0831, 0.1163, 0.1479};
-    real      carrier_phase [4] = '{0.0, 1.3, 2.9, 4.4};
+
+    // Workload carriers, in cycles per sample
+    // Four carriers of 8191 peak at 32764 at most, so the sum is full scale and never overflows.
     localparam real PI = 3.14159265358979;
     localparam real CARRIER_AMPLITUDE = 8191.0;
+
+    real carrier_frequency [4] = '{0.0517, 0.0831, 0.1163, 0.1479};
+    real carrier_phase [4] = '{0.0, 1.3, 2.9, 4.4};
+    int  carrier_index = 0;
 
     function automatic logic [15:0] carrier_sample(input int n);
         real sum;
         sum = 0.0;
         for (int c = 0; c < 4; c++) begin
-            sum += CARRIER_AMPLITUDE * $sin(2.0 * PI * carrier_step[c] * n + carrier_phase[c]);
+            sum += CARRIER_AMPLITUDE * $sin(2.0 * PI * carrier_frequency[c] * n + carrier_phase[c]);
         end
         return 16'($rtoi(sum >= 0.0 ? sum + 0.5 : sum - 0.5));
     endfunction
@@ -315,30 +319,39 @@ module dem_tile_tb;
     endtask
 
     // Notch taps
-    // The taps are the predictor of A(z) = product of (1 - 2 cos(w) z^-1 + z^-2) over the four
-    // carriers, so the usage error is pushed into A's zeros on the unit circle at the carriers.
-    // Taps 9 and 10 stay zero.
+    // The taps are the first TAPS terms of the impulse response of 1/A(z), where A(z) has its
+    // zeros on the unit circle at the four carriers. Picking the lowest such cost keeps the usage
+    // error close to A(z) times a bounded sequence, so it is notched at the carriers (shallowly,
+    // because the response is cut at TAPS terms). One zero at DC would give the usual all-ones taps.
     task automatic notch_bank();
         real poly [9];
         real next [9];
+        real response [TAPS + 1];
         real largest;
         poly = '{1.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
         for (int c = 0; c < 4; c++) begin
             for (int j = 0; j < 9; j++) begin
                 next[j] = poly[j];
-                if (j >= 1) next[j] -= 2.0 * $cos(2.0 * PI * carrier_step[c]) * poly[j - 1];
+                if (j >= 1) next[j] -= 2.0 * $cos(2.0 * PI * carrier_frequency[c]) * poly[j - 1];
                 if (j >= 2) next[j] += poly[j - 2];
             end
             poly = next;
         end
+
+        response[0] = 1.0;
         largest = 0.0;
-        for (int j = 1; j < 9; j++) begin
-            if (poly[j] > largest) largest = poly[j];
-            if (-poly[j] > largest) largest = -poly[j];
+        for (int n = 1; n <= TAPS; n++) begin
+            response[n] = 0.0;
+            for (int m = 1; m <= 8 && m <= n; m++) begin
+                response[n] -= poly[m] * response[n - m];
+            end
+            if (response[n] > largest) largest = response[n];
+            if (-response[n] > largest) largest = -response[n];
         end
+
         for (int j = 0; j < TAPS; j++) begin
             real scaled;
-            scaled = (j + 1 < 9) ? -poly[j + 1] * 2047.0 / largest : 0.0;
+            scaled = response[j + 1] * 2047.0 / largest;
             bank[j] = 12'($rtoi(scaled >= 0.0 ? scaled + 0.5 : scaled - 0.5));
         end
     endtask
