@@ -3,7 +3,7 @@
 // Its state in stage Q's cycle gives the rotation r of that decision, which is registered
 // beside the four sums, and in stage C's cycle the rotation becomes one priority bit per
 // pair, registered beside the comparisons. Bit (i, j) is set when element i comes before
-// element j on equal cost, which is when (i + 15 - r) mod 15 < (j + 15 - r) mod 15.
+// element j on equal cost, that is when (i + 15 - r) mod 15 < (j + 15 - r) mod 15.
 module dem_tiebreak (
     input  wire          clk,
     input  wire          rst_n,
@@ -45,15 +45,16 @@ module dem_tiebreak (
         end
     endfunction
 
-    // The rotation moves element j ahead of element i only when i < r <= j.
-    function first_ahead;
-        input integer first;
-        input integer second;
+    function integer position;
+        input integer element;
         input [3:0]   shift;
-        integer       r;
+        integer       amount;
         begin
-            r = {28'd0, shift};
-            first_ahead = r <= first || r > second;
+            amount = {28'd0, shift};
+            if (element >= amount)
+                position = element - amount;
+            else
+                position = element + 15 - amount;
         end
     endfunction
 
@@ -71,7 +72,7 @@ module dem_tiebreak (
                     if (!rst_n)
                         pair_priority <= 1'b0;
                     else
-                        pair_priority <= first_ahead(i, j, rotation);
+                        pair_priority <= position(i, rotation) < position(j, rotation);
                 end
 
                 assign priority_bits[P] = pair_priority;
