@@ -9,9 +9,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Drivers and loads
+# Drivers and loads. Timing views for the top are written without drivers, since a view
+# would count its driver into every arc and the top drives the pins with its own cells.
 set tile_outputs [get_ports {element_en[*] lsb[*] scan_out[*]}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists tile_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 $tile_outputs
 
 # The top's sample register sits near the die's west ports, up to about 450 um from the tile's

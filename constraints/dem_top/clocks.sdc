@@ -5,9 +5,8 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set sample_clock sclk
 set apb_clock pclk
 
-# Functional clocks through dem_clock_mux, scan shift off
+# Functional clocks through dem_clock_mux
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # sclk and pclk are asynchronous. Store words cross as held data qualified by a synchronized
 # grant, and the flags through two-flop synchronizers, so each crossing is bounded by one sclk
@@ -17,7 +16,3 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks
 # Asynchronous crossings: no hold relation between pclk and sclk
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks sclk]
 set_false_path -hold -from [get_clocks sclk] -to [get_clocks pclk]
-
-# tclk reaches only the test side of dem_clock_mux, which test_mode blocks here; the zero delay
-# keeps every input constrained.
-set_input_delay -clock sclk 0 [get_ports tclk]

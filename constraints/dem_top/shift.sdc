@@ -12,10 +12,6 @@ set_case_analysis 1 [get_ports scan_en]
 # pmic_dem_good that opens the scan-out clamps stays high.
 set_case_analysis 1 [get_ports pmic_dem_good]
 
-# sclk and pclk reach only the functional side of dem_clock_mux, which test_mode blocks here;
-# the zero delay keeps every input constrained.
-set_input_delay -clock tclk 0 [get_ports {sclk pclk}]
-
 # The tester gets 30% of tclk on each scan pin.
 set scan_budget 3000
 source [file join [file dirname [info script]] ports.sdc]

@@ -2,6 +2,9 @@
 
 source [file join [file dirname [info script]] clocks.sdc]
 
+# Scan shift off
+set_case_analysis 0 [get_ports scan_en]
+
 # Tile clock gates, found by walking back from each tile's sclk pin through the clock buffers
 set tile_clock_pins [get_pins -quiet u_tile*/sclk]
 if {[llength $tile_clock_pins] == 0} { error "tiles_off: no tile clock pin u_tile*/sclk" }
@@ -22,8 +25,6 @@ foreach pin $tile_clock_pins {
 set tile_gate_enables [get_pins -of_objects $tile_gates -filter "name == ENA"]
 # The sequencer holds every tile clock gate off in this mode, so the tiles' clocks stop.
 set_case_analysis 0 $tile_gate_enables
-# The tiles are unpowered with their clocks stopped, so nothing is captured at their inputs.
-set_false_path -to [get_pins {u_tile*/sample[*] u_tile*/rst_n u_tile*/coef_* u_tile*/scan_in[*]}]
 
 set scan_budget 470
 source [file join [file dirname [info script]] ports.sdc]

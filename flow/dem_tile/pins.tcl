@@ -1,0 +1,16 @@
+# Pins by edge: samples west in the spine half, enables and LSBs east above the notch,
+# clock, reset, load port and test on the north edge facing the spine
+
+proc port_names {patterns} {
+    lmap port [get_ports $patterns] { get_full_name $port }
+}
+
+set_io_pin_constraint -region left:[format %.3f $notch_y]-[format %.3f $height] \
+    -pin_names [port_names {sample[*]}]
+set_io_pin_constraint -region right:[format %.3f $notch_y]-[format %.3f $height] \
+    -pin_names [port_names {element_en[*] lsb[*]}]
+set_io_pin_constraint -region top:* \
+    -pin_names [port_names {sclk rst_n coef_we coef_addr[*] coef_data[*] coef_swap test_mode scan_en scan_in[*] scan_out[*]}]
+
+# North pins go on M3, between the M5 straps' ends, where a pin on M5 left a spacing fault
+place_pins -hor_layers M4 -ver_layers M3 -corner_avoidance 1.0

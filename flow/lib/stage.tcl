@@ -1,0 +1,39 @@
+# Stage databases, reports and checks
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+    write_def $build/$name.def
+    write_verilog $build/$name.v
+}
+
+proc report_stage {name} {
+    global build
+    set report $build/$name.timing.rpt
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report
+    report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+    report_worst_slack -max -digits 1 >> $report
+    report_worst_slack -min -digits 1 >> $report
+    report_tns -digits 1 >> $report
+    report_design_area >> $report
+    with_output_to_variable wns { report_worst_slack -max -digits 1 }
+    with_output_to_variable hold { report_worst_slack -min -digits 1 }
+    with_output_to_variable tns { report_tns -digits 1 }
+    with_output_to_variable area { report_design_area }
+    puts "$name: [string trim $wns], [string trim $hold], [string trim $tns], [string trim $area]"
+}
+
+# Stop where an endpoint is untimed, a clock is missing or a loop is cut
+proc check_constraints {} {
+    with_output_to_variable found { check_setup -verbose }
+    if {[string trim $found] ne ""} {
+        puts $found
+        error "timing setup is not clean"
+    }
+}
+
+proc run_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        source $::env(FLOW_HOOKS)/$name.tcl
+    }
+}
