@@ -410,8 +410,11 @@ STATUS
 ^^^^^^
 
 The sclk fields cross to pclk by a handshake, so STATE always reads a code of
-the sequencer table and may lag the sequencer by up to 8 pclk cycles. States
-shorter than that may not be seen at all.
+the sequencer table. The sclk fields of STATUS, and the events that set bits of
+IRQ_STATUS and ABANDONED, travel in the same word and show at most 9 pclk
+cycles after the sequencer step or load result. States shorter than that may
+not be seen at all. A load result is recorded once the grant has ended, so an
+abandoned load that held the grant shows about 3 pclk cycles later still.
 
 =======  ==========  ======  =====  ===============================================
 Bits     Field       Access  Reset  Description

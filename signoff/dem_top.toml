@@ -1,4 +1,4 @@
-include = "signoff/dem_top.limits.toml"
+include = ["signoff/dem_top.limits.toml", "signoff/dem_top.sources.toml"]
 design = "designs/dem_top.json"
 
 [files]
