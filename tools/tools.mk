@@ -1,0 +1,51 @@
+# Tool commands and options for the project's make files. Nothing outside tools/ names them.
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+ASAP7_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS = $(foreach vt,LVT RVT SLVT,$(ASAP7_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(foreach group,SIMPLE AO OA,$(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
+    $(ASAP7_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Synthesis: tools/synth.tcl TOP OUT SDC BLACKBOXES FILES..
+SYNTH_THREADS ?= 8
+SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+# An SDC line that synthesis cannot run is only a warning there; the flow stops on it.
+SYNTH_LOG_CHECK = ! grep -n 'SDC-00[0-9]'
+
+# Place and route: runs one Tcl file and exits; hooks with its own commands come from tools/hooks
+PNR_THREADS ?= 4
+PNR = FLOW_HOOKS=tools/hooks laypnr -exit -no_splash -threads $(PNR_THREADS)
+# A constraint whose object is missing is only a warning there; the flow stops on it.
+PNR_LOG_CHECK = ! grep -n -E 'STA-03[0-9][0-9]\] .* not found'
+
+# Pictures: the router draws none, so OpenROAD renders a DEF offscreen
+LAYOUT_VIEW = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# Simulation, four-state
+SIM = poppy
+
+EQUIV_JOB = tools/equiv_job.yaml
+
+# Equivalence of a netlist with scan against its RTL: scan_en held at 0, scan_out left out of
+# both sides. The checker refuses paths through links and inputs in its own folder, so it runs
+# in the real build folder with its inputs one level down.
+# $(call EQUIV_RUN,top,rtl files,netlist,synthesis stages,folder,clocks)
+EQUIV_THREADS ?= 8
+define EQUIV_RUN
+rm -rf $(5) && mkdir -p $(5)/in
+gatesyn ref --top $(1) $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
+    --findings $(5)/in/ref.findings -o $(5)/in/ref.v $(2) > $(5)/ref.log 2>&1
+python3 tools/drop_outputs.py $(3) $(5)/in/netlist.v scan_out
+cp -r $(4) $(5)/in/stages
+sed -e 's|@TOP@|$(1)|g' -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(SS_LIBS),'$(lib)'))|" \
+    -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$(6),'$(clock)'))|" \
+    -e 's|^threads: .*|threads: $(EQUIV_THREADS)|' $(EQUIV_JOB) > $(5)/job.yaml
+cd $(5) && eqcheck --config job.yaml > equiv.log 2>&1 || { tail -5 equiv.log; exit 1; }
+tail -1 $(5)/equiv.log
+endef
