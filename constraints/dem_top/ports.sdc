@@ -67,7 +67,7 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # pmic_dem_good comes from the board PMIC with no timing to sclk. It enters a two-flop
-# synchronizer, and raw only the clamp gating of test mode; bounded by one sclk period.
+# synchronizer, and in test mode it also gates the clamps directly; bounded by one sclk period.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports pmic_dem_good]
 # pmic_dem_good asynchronous: no hold relation to any clock
 set_false_path -hold -from [get_ports pmic_dem_good]

@@ -31,12 +31,14 @@ puts [format "outline: cell area %.1f um2, box %.3f x %.3f um, L %.1f um2, notch
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 source $platform/openRoad/make_tracks.tcl
 
-# Notch: rows below its top end at its west edge
+# Notch: rows below its top end at its west edge. So does the first row above it, whose bottom
+# rail would run along the keep-out's edge, where no strap can reach it; fed from the west end
+# alone, its cells saw 1% of drop on VSS.
 set notch [list [expr {round($notch_x * $dbu)}] 0 [expr {round($width * $dbu)}] [expr {round($notch_y * $dbu)}]]
 lassign $notch notch_llx notch_lly notch_urx notch_ury
 foreach row [$block getRows] {
     lassign [$row getOrigin] x y
-    if {$y >= $notch_ury} continue
+    if {$y > $notch_ury} continue
     set site [$row getSite]
     set name [$row getName]
     set orient [$row getOrient]

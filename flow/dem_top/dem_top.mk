@@ -9,8 +9,9 @@ TOP_ENV = FLOW_BUILD=$(TOP_BUILD) TILE_LEF=$(TOP_TILE_LEF) TILE_VIEWS=$(BUILD)/d
 TOP_SETUP := flow/dem_top/setup.tcl $(wildcard flow/lib/*.tcl) $(wildcard tools/hooks/*.tcl) \
     $(wildcard constraints/dem_top/*.sdc) $(TOP_TILE_LEF) $(TOP_TILE_VIEWS)
 
-# Power at the peak workload for the early IR run, in mW: each tile, and the top's own cells
-TOP_IR_TILE_MW ?= 10
+# Power at the peak workload for the early IR run, in mW: each tile, as sign-off's power check
+# measured it on the routed tile at TT, and the top's own cells, as planned
+TOP_IR_TILE_MW ?= 13.8
 TOP_IR_TOP_MW ?= 2
 
 .PHONY: floorplan-top place-top cts-top ir-top picture-top upf-top

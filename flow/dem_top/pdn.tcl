@@ -26,8 +26,9 @@ proc strap_group {layer start end nets} {
 }
 
 # Top metal mesh
-# 2 um is the widest M8 allows. VDD runs on M8 along the spine and both long die edges, where it
-# crosses every channel foot, and on M9 in the channels and end margins.
+# 2 um is the widest M8 allows. Over each tile row M8 carries VDD_DEM and VSS, with a VDD strap at
+# both ends and one across the middle, so that VDD reaches every channel and channel foot from the
+# bump columns; VDD also runs along the spine, and on M9 in the channels and end margins.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 set vdd_band [expr {$strap_width + 2 * $group_gap}]
 foreach {bottom top} [list 0 $spine_bottom $spine_top $die_height] {

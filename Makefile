@@ -1,0 +1,162 @@
+# Kumamoto-DEM build. Tool commands live in tools/tools.mk; stages rerun only when the content
+# of their inputs changes.
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place-tile
+.PHONY: FORCE synth-tile synth-top floorplan-tile place-global-tile place-tile abstract-tile \
+        picture-tile cts-tile route-tile eco-tile views-tile ci-flow equiv-tile check-floorplan check-floorplan-bad
+
+TILE := $(BUILD)/dem_tile
+TOP := $(BUILD)/dem_top
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+TILE_RTL := $(call design_files,designs/dem_tile.json)
+TOP_RTL := $(if $(wildcard designs/dem_top.json),$(call design_files,designs/dem_top.json))
+
+# Content stamp: the list of input sums, rewritten only when one of them changes
+define content_stamp
+@mkdir -p $(@D)
+@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# $(call tile_stage,script) runs flow/dem_tile/SCRIPT.tcl and stops on a failed step or a
+# constraint that named nothing
+define tile_stage
+FLOW_BUILD=$(TILE) $(PNR) flow/dem_tile/$(1).tcl > $(TILE)/$(1).log 2>&1 || { tail -20 $(TILE)/$(1).log; exit 1; }
+$(PNR_LOG_CHECK) $(TILE)/$(1).log
+grep -h "^[a-z_]*: worst\|^outline\|^scan\|^stage" $(TILE)/$(1).log || true
+endef
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+TILE_SDC := constraints/dem_tile/flow.sdc constraints/dem_tile/ports.sdc
+TILE_SETUP := flow/dem_tile/setup.tcl $(FLOW_LIB) $(TILE_SDC) $(wildcard tools/hooks/*.tcl)
+
+# Synthesis
+synth-tile: $(TILE)/synth.v
+
+$(TILE)/synth.stamp: FORCE $(TILE_RTL) designs/dem_tile.json tools/synth.tcl $(TILE_SDC)
+	$(content_stamp)
+
+$(TILE)/synth.v: $(TILE)/synth.stamp
+	$(SYNTH) dem_tile $(TILE) constraints/dem_tile/flow.sdc "" $(TILE_RTL) > $(TILE)/synth.log 2>&1 || { tail -20 $(TILE)/synth.log; exit 1; }
+	$(SYNTH_LOG_CHECK) $(TILE)/synth.log
+	grep '^cells' $(TILE)/synth.log
+
+synth-top: $(TOP)/synth.v
+
+TOP_SDC := constraints/dem_top/flow.sdc constraints/dem_top/clocks.sdc constraints/dem_top/ports.sdc
+
+$(TOP)/synth.stamp: FORCE $(TOP_RTL) designs/dem_top.json tools/synth.tcl $(TOP_SDC)
+	$(content_stamp)
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(SYNTH) dem_top $(TOP) constraints/dem_top/flow.sdc dem_tile $(TOP_RTL) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
+	$(SYNTH_LOG_CHECK) $(TOP)/synth.log
+	grep '^cells' $(TOP)/synth.log
+
+# Tile floorplan, global placement with scan chains, detailed placement
+floorplan-tile: $(TILE)/floorplan.odb
+place-global-tile: $(TILE)/place_global.odb
+place-tile: $(TILE)/placed.odb $(TILE)/dem_tile.lef $(TILE)/placed.png
+
+$(TILE)/floorplan.stamp: FORCE $(TILE)/synth.v $(TILE_SETUP) $(addprefix flow/dem_tile/,floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl)
+	$(content_stamp)
+
+$(TILE)/floorplan.odb: $(TILE)/floorplan.stamp
+	$(call tile_stage,floorplan)
+
+$(TILE)/place_global.stamp: FORCE $(TILE)/floorplan.odb $(TILE_SETUP) $(addprefix flow/dem_tile/,place_global.tcl anchors.tcl scan_stitch.tcl)
+	$(content_stamp)
+
+$(TILE)/place_global.odb: $(TILE)/place_global.stamp
+	$(call tile_stage,place_global)
+
+$(TILE)/placed.stamp: FORCE $(TILE)/place_global.odb $(TILE_SETUP) flow/dem_tile/place.tcl flow/dem_tile/stage_paths.tcl
+	$(content_stamp)
+
+$(TILE)/placed.odb: $(TILE)/placed.stamp
+	$(call tile_stage,place)
+
+# Clock tree, routing and the timing ECO on the routed tile
+cts-tile: $(TILE)/cts.odb
+route-tile: $(TILE)/final.odb
+eco-tile: $(TILE)/eco.odb
+
+$(TILE)/cts.stamp: FORCE $(TILE)/placed.odb $(TILE_SETUP) flow/dem_tile/clock.tcl flow/dem_tile/stage_paths.tcl
+	$(content_stamp)
+
+$(TILE)/cts.odb: $(TILE)/cts.stamp
+	$(call tile_stage,clock)
+
+$(TILE)/final.stamp: FORCE $(TILE)/cts.odb $(TILE_SETUP) flow/dem_tile/route.tcl
+	$(content_stamp)
+
+$(TILE)/final.odb: $(TILE)/final.stamp
+	$(call tile_stage,route)
+
+$(TILE)/eco.stamp: FORCE $(TILE)/final.odb $(TILE_SETUP) flow/dem_tile/eco.tcl
+	$(content_stamp)
+
+$(TILE)/eco.odb: $(TILE)/eco.stamp
+	$(call tile_stage,eco)
+
+# Timing views for the top, one corner a session
+views-tile: $(foreach corner,SS TT FF,$(TILE)/dem_tile_$(corner).lib)
+
+$(TILE)/views.stamp: FORCE $(TILE)/final.odb $(TILE_SETUP) flow/dem_tile/views.tcl constraints/dem_tile/view.sdc
+	$(content_stamp)
+
+$(TILE)/dem_tile_%.lib: $(TILE)/views.stamp
+	FLOW_CORNERS=$(shell echo $* | tr A-Z a-z) FLOW_BUILD=$(TILE) $(PNR) flow/dem_tile/views.tcl > $(TILE)/views_$*.log 2>&1 || { tail -20 $(TILE)/views_$*.log; exit 1; }
+	$(PNR_LOG_CHECK) $(TILE)/views_$*.log
+	test -s $@
+
+# Abstract for the top and a picture of the placed tile
+abstract-tile: $(TILE)/dem_tile.lef
+
+$(TILE)/abstract.stamp: FORCE $(TILE)/placed.odb $(TILE_SETUP) flow/dem_tile/abstract.tcl
+	$(content_stamp)
+
+$(TILE)/dem_tile.lef: $(TILE)/abstract.stamp
+	$(call tile_stage,abstract)
+
+picture-tile: $(TILE)/placed.png
+
+$(TILE)/placed.png: $(TILE)/placed.odb flow/lib/picture.tcl
+	PICTURE_DEF=$(TILE)/placed.def PICTURE_PNG=$@ $(LAYOUT_VIEW) flow/lib/picture.tcl > $(TILE)/picture.log 2>&1 || { tail -20 $(TILE)/picture.log; exit 1; }
+	test -s $@
+
+# Equivalence of the globally placed, scan-stitched tile with its RTL
+EQUIV_TILE = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/dem_tile/equiv
+
+equiv-tile: $(TILE)/equiv.pass
+
+$(TILE)/equiv.stamp: FORCE $(TILE)/place_global.odb $(TILE)/synth.v $(TILE_RTL) $(EQUIV_JOB) tools/drop_outputs.py
+	$(content_stamp)
+
+$(TILE)/equiv.pass: $(TILE)/equiv.stamp
+	$(call EQUIV_RUN,dem_tile,$(abspath $(TILE_RTL)),$(TILE)/place_global.v,$(TILE)/stages,$(EQUIV_TILE),sclk)
+	cp $(EQUIV_TILE)/equiv.log $@
+
+# Floorplan and scan targets of the placed tile
+check-floorplan: $(TILE)/placed.odb
+	python3 scripts/check_floorplan.py $(TILE)/placed.def
+
+# The check must catch a cell and a pin that break the floorplan
+check-floorplan-bad:
+	@mkdir -p $(TILE)
+	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def > $(TILE)/check_floorplan_bad.log 2>&1; then \
+	    cat $(TILE)/check_floorplan_bad.log; echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep -q 'in the notch' $(TILE)/check_floorplan_bad.log && grep -q 'wrong edge' $(TILE)/check_floorplan_bad.log
+	@echo "check_floorplan caught tests/cases/floorplan_bad.def:"; grep FAIL $(TILE)/check_floorplan_bad.log
+
+# CI: the tile through global placement, proved equal to its RTL, and held to its floorplan
+ci-flow: $(TILE)/place_global.odb $(TILE)/equiv.pass
+	python3 scripts/check_floorplan.py $(TILE)/place_global.def
+
+# The top's floorplan and placement
+-include flow/dem_top/dem_top.mk
