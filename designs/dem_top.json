@@ -24,25 +24,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "sclk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "tclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "sclk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "srst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "srst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dem_top_tb",
-    "files": ["model/dem_tile_model.sv", "tb/dem_top_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "model/dem_tile_model.sv",
+      "tb/dem_top_pmic.sv",
+      "tb/dem_top_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=powerup", "+test=band", "+test=store_race", "+test=srst", "+test=prst", "+test=pmic", "+test=abandon", "+test=resets", "+test=apb", "+test=scanpath"]
+    "plusargs": [
+      "+test=workload",
+      "+test=powerup",
+      "+test=band",
+      "+test=store_race",
+      "+test=srst",
+      "+test=prst",
+      "+test=pmic",
+      "+test=abandon",
+      "+test=resets",
+      "+test=apb",
+      "+test=scanpath"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/dem_tile_model.sv",
-  "macros": ["dem_tile"],
+  "macros": [
+    "dem_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/dem_top/setup.tcl", "sdc": ["constraints/dem_top/func.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dem_top/setup.tcl",
+    "sdc": [
+      "constraints/dem_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -180,7 +180,9 @@ module dem_power_seq #(
             pmic_enable <= state != OFF_WAIT && state != OFF;
             tile_clock_enable <= tiles_clocked || state == POWER_DOWN;
             tile_reset_n <= state == LOAD || state == LOAD_HOLD || state == LATENCY || state == ON;
-            load_enable <= state == LOAD || state == LATENCY || state == ON;
+            // Taken from the next state, so that a swap can no longer be issued in the cycle
+            // after the sequencer leaves, when the tile's reset already hides it.
+            load_enable <= next_state == LOAD || next_state == LATENCY || next_state == ON;
             // We keep one clamp enable per channel, placed beside its clamps. The copies are equal
             // by design and must not be merged.
             clamp_open <= {8{state == ON}};
