@@ -8,7 +8,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place-tile
 .PHONY: FORCE synth-tile synth-top floorplan-tile place-global-tile place-tile abstract-tile \
-        picture-tile cts-tile route-tile eco-tile views-tile ci-flow equiv-tile check-floorplan check-floorplan-bad
+        picture-tile cts-tile route-tile eco-tile gds-tile views-tile tile scan-shift-tile scan-shift-tile-bad ci-flow equiv-tile \
+        check-floorplan check-floorplan-bad
 
 TILE := $(BUILD)/dem_tile
 TOP := $(BUILD)/dem_top
@@ -61,7 +62,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 # Tile floorplan, global placement with scan chains, detailed placement
 floorplan-tile: $(TILE)/floorplan.odb
 place-global-tile: $(TILE)/place_global.odb
-place-tile: $(TILE)/placed.odb $(TILE)/dem_tile.lef $(TILE)/placed.png
+place-tile: $(TILE)/placed.odb $(TILE)/placed.png
 
 $(TILE)/floorplan.stamp: FORCE $(TILE)/synth.v $(TILE_SETUP) $(addprefix flow/dem_tile/,floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl)
 	$(content_stamp)
@@ -81,10 +82,10 @@ $(TILE)/placed.stamp: FORCE $(TILE)/place_global.odb $(TILE_SETUP) flow/dem_tile
 $(TILE)/placed.odb: $(TILE)/placed.stamp
 	$(call tile_stage,place)
 
-# Clock tree, routing and the timing ECO on the routed tile
+# Clock tree, routing and the timing ECO on the routed tile, which gives the final tile
 cts-tile: $(TILE)/cts.odb
-route-tile: $(TILE)/final.odb
-eco-tile: $(TILE)/eco.odb
+route-tile: $(TILE)/routed.odb
+eco-tile: $(TILE)/final.odb
 
 $(TILE)/cts.stamp: FORCE $(TILE)/placed.odb $(TILE_SETUP) flow/dem_tile/clock.tcl flow/dem_tile/stage_paths.tcl
 	$(content_stamp)
@@ -92,20 +93,29 @@ $(TILE)/cts.stamp: FORCE $(TILE)/placed.odb $(TILE_SETUP) flow/dem_tile/clock.tc
 $(TILE)/cts.odb: $(TILE)/cts.stamp
 	$(call tile_stage,clock)
 
-$(TILE)/final.stamp: FORCE $(TILE)/cts.odb $(TILE_SETUP) flow/dem_tile/route.tcl
+$(TILE)/routed.stamp: FORCE $(TILE)/cts.odb $(TILE_SETUP) flow/dem_tile/route.tcl
+	$(content_stamp)
+
+$(TILE)/routed.odb: $(TILE)/routed.stamp
+	$(call tile_stage,route)
+
+$(TILE)/final.stamp: FORCE $(TILE)/routed.odb $(TILE_SETUP) flow/dem_tile/eco.tcl flow/dem_tile/stage_paths.tcl
 	$(content_stamp)
 
 $(TILE)/final.odb: $(TILE)/final.stamp
-	$(call tile_stage,route)
-
-$(TILE)/eco.stamp: FORCE $(TILE)/final.odb $(TILE_SETUP) flow/dem_tile/eco.tcl
-	$(content_stamp)
-
-$(TILE)/eco.odb: $(TILE)/eco.stamp
 	$(call tile_stage,eco)
 
-# Timing views for the top, one corner a session
-views-tile: $(foreach corner,SS TT FF,$(TILE)/dem_tile_$(corner).lib)
+# GDS of the final tile, with the kit's cells merged in
+gds-tile: $(TILE)/final.gds
+
+$(TILE)/final.gds: $(TILE)/final.odb scripts/gds_merge.py
+	python3 scripts/gds_merge.py $(TILE)/final.def $(TILE)/final.part.gds > $(TILE)/gds.log 2>&1 || { tail -20 $(TILE)/gds.log; exit 1; }
+	mv $(TILE)/final.part.gds $@
+	grep '^gds_merge' $(TILE)/gds.log
+
+# Hand-off views for the top: abstract, Liberty and parasitics of each corner, one corner a
+# session, the functional SDC and the final netlist
+views-tile: $(foreach corner,SS TT FF,$(TILE)/dem_tile_$(corner).lib) $(TILE)/dem_tile.lef $(TILE)/final.gds
 
 $(TILE)/views.stamp: FORCE $(TILE)/final.odb $(TILE_SETUP) flow/dem_tile/views.tcl constraints/dem_tile/view.sdc
 	$(content_stamp)
@@ -113,22 +123,32 @@ $(TILE)/views.stamp: FORCE $(TILE)/final.odb $(TILE_SETUP) flow/dem_tile/views.t
 $(TILE)/dem_tile_%.lib: $(TILE)/views.stamp
 	FLOW_CORNERS=$(shell echo $* | tr A-Z a-z) FLOW_BUILD=$(TILE) $(PNR) flow/dem_tile/views.tcl > $(TILE)/views_$*.log 2>&1 || { tail -20 $(TILE)/views_$*.log; exit 1; }
 	$(PNR_LOG_CHECK) $(TILE)/views_$*.log
-	test -s $@
+	test -s $@ && test -s $(TILE)/dem_tile_$*.spef
 
-# Abstract for the top and a picture of the placed tile
+# Abstract and constraints of the final tile for the top
 abstract-tile: $(TILE)/dem_tile.lef
 
-$(TILE)/abstract.stamp: FORCE $(TILE)/placed.odb $(TILE_SETUP) flow/dem_tile/abstract.tcl
+$(TILE)/abstract.stamp: FORCE $(TILE)/final.odb $(TILE_SETUP) flow/dem_tile/abstract.tcl constraints/dem_tile/func.sdc
 	$(content_stamp)
 
 $(TILE)/dem_tile.lef: $(TILE)/abstract.stamp
 	$(call tile_stage,abstract)
+	test -s $(TILE)/dem_tile.sdc
 
-picture-tile: $(TILE)/placed.png
+# Pictures of the placed and the final tile
+picture-tile: $(TILE)/placed.png $(TILE)/final.png
 
 $(TILE)/placed.png: $(TILE)/placed.odb flow/lib/picture.tcl
 	PICTURE_DEF=$(TILE)/placed.def PICTURE_PNG=$@ $(LAYOUT_VIEW) flow/lib/picture.tcl > $(TILE)/picture.log 2>&1 || { tail -20 $(TILE)/picture.log; exit 1; }
 	test -s $@
+
+$(TILE)/final.png: $(TILE)/final.odb flow/lib/picture.tcl
+	PICTURE_DEF=$(TILE)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 $(LAYOUT_VIEW) flow/lib/picture.tcl > $(TILE)/picture_final.log 2>&1 || { tail -20 $(TILE)/picture_final.log; exit 1; }
+	convert $@ -colors 64 PNG8:$@
+	test $$(stat -c %s $@) -lt 300000
+
+# The whole tile: GDS, views and picture
+tile: views-tile $(TILE)/final.png
 
 # Equivalence of the globally placed, scan-stitched tile with its RTL
 EQUIV_TILE = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/dem_tile/equiv
@@ -141,6 +161,17 @@ $(TILE)/equiv.stamp: FORCE $(TILE)/place_global.odb $(TILE)/synth.v $(TILE_RTL) 
 $(TILE)/equiv.pass: $(TILE)/equiv.stamp
 	$(call EQUIV_RUN,dem_tile,$(abspath $(TILE_RTL)),$(TILE)/place_global.v,$(TILE)/stages,$(EQUIV_TILE),sclk)
 	cp $(EQUIV_TILE)/equiv.log $@
+
+# Scan shift through both chains of the final netlist, and the same with one link cut,
+# which must fail
+scan-shift-tile: $(TILE)/final.odb scripts/scan_shift.py scripts/scan_shift_tb.sv scripts/scan_shift_icg.v
+	python3 scripts/scan_shift.py $(TILE)/final.v --work $(TILE)/scan_shift --jobs $(PNR_THREADS)
+
+scan-shift-tile-bad: $(TILE)/final.odb scripts/scan_shift.py scripts/scan_shift_tb.sv scripts/scan_shift_icg.v
+	@if python3 scripts/scan_shift.py $(TILE)/final.v --work $(TILE)/scan_shift_cut --cut --jobs $(PNR_THREADS) \
+	    > $(TILE)/scan_shift_cut.log 2>&1; then cat $(TILE)/scan_shift_cut.log; echo "scan shift passed a cut chain"; exit 1; fi
+	@grep -q 'SCAN SHIFT FAIL' $(TILE)/scan_shift_cut.log
+	@echo "scan shift caught a cut chain:"; cat $(TILE)/scan_shift_cut.log
 
 # Floorplan and scan targets of the placed tile
 check-floorplan: $(TILE)/placed.odb
@@ -160,3 +191,13 @@ ci-flow: $(TILE)/place_global.odb $(TILE)/equiv.pass
 
 # The top's floorplan and placement
 -include flow/dem_top/dem_top.mk
+
+# Landing checks, as .ci/run calls them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# Pictures committed for the README (doc/images), redrawn from the build
+.PHONY: readme-pictures
+readme-pictures: $(BUILD)/dem_top/placed.def
+	$(LAYOUT_VIEW) scripts/readme_picture.tcl

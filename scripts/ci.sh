@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Landing checks, one line per step, closed by a pass/fail count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# function at both levels
+step tile_function signoff run signoff/dem_tile.toml --only lock,design,bench,mutants --out "$out/tile_function"
+step top_function signoff run signoff/dem_top.toml --only lock,design,bench,mutants --out "$out/top_function"
+
+# tile flow through global placement, with the equivalence proof and the floorplan check
+step tile_flow make ci-flow
+step top_synthesis make synth-top
+
+# constraints before routing
+step tile_early signoff run signoff/dem_tile.toml --early build/dem_tile/place_global.def --out "$out/tile_early"
+step top_early signoff run signoff/dem_top.toml --early build/dem_top/synth.v --out "$out/top_early"
+
+# the floorplan check must catch a bad floorplan
+step floorplan_bad_input make check-floorplan-bad
+
+echo
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
