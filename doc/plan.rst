@@ -372,6 +372,9 @@ estimate. VDD_DEM takes the
 diagonal pair of each tile so that no cell is far from both of its bumps, and
 VSS the other L site and the notch site. The array has 36 sites: 16 VDD_DEM,
 16 VSS and 4 VDD, and the VDD_DEM bumps sit only over the tiles.
+At the measured tile size (see Sizing) the columns move and the array has 44
+sites: 16 VDD_DEM, 16 VSS and 12 VDD, the extra VDD columns lying in the two
+end margins.
 
 The map holds as drawn while each tile's west column stays over the west half
 of the tile and its east column over the east half, and while one row falls in
@@ -451,22 +454,31 @@ rather than an unknown value.
 Sizing
 ------
 
-The filter length L is the sizing parameter. Each tap adds about 430 cells to a
-tile, while the comparison array is fixed by the fifteen elements, so L moves
-the count by about 10% over its range. Our counts before buffering put the tile
-at or above its plan, with the comparators about 17,000 instances. After the
-first synthesis L is set within 8 to 14 to come nearest the planned tile size,
-and the table below is filled in.
+The filter length L is the sizing parameter. The comparison array is fixed by
+the fifteen elements, and each tap adds about 570 instances to a tile at the
+first synthesis, more than the 430 we planned. Even at L = 14 the tile stays
+under its planned 26,000 instances, so we set L = 14, the length nearest the
+plan. The top is also under its plan, because its control is small. Neither
+level is padded and no function is cut, so both stay off their planned sizes.
 
-==============================  ===================  ===================
+==============================  ===================  ============================
 Quantity                        Planned              Measured
-==============================  ===================  ===================
-Filter length L                 10 (8 to 14)         to be measured
-Tile instances                  26,000               to be measured
-Tile placed cell area A         2,650 um\ :sup:`2`   to be measured
-Tile outline W x H              101 x 67.5 um        to be measured
-Top instances, own              12,000               to be measured
-All instances                   about 220,000        to be measured
-Coefficient store bits          1,088 at L = 10      to be measured
-Die                             455 x 170 um         to be measured
-==============================  ===================  ===================
+==============================  ===================  ============================
+Filter length L                 10 (8 to 14)         14
+Tile instances, synthesized     26,000               24,372
+Tile instances, placed                               about 28,100
+Tile cell area A                2,650 um\ :sup:`2`   3,518 um\ :sup:`2` with scan
+Tile outline W x H              101 x 67.5 um        116.748 x 77.760 um
+Top instances, own              12,000               9,014 synthesized
+All instances                   about 220,000        about 236,000 placed
+Coefficient store bits          1,088 at L = 10      1,472
+Die                             455 x 170 um         517.0 x 170.1 um
+Spine height                    35 um                14.6 um
+==============================  ===================  ============================
+
+The measured cell area is the flow's synthesis at L = 14 with every flop
+counted as its scan twin, which is what sizes the outline. The synthesized
+counts at each length tried are in the run records. With the wider tile the
+die grows to 517 um, and the wider tile pitch leaves a free bump column in
+each end margin as well as in the channel between columns 1 and 2, so VDD has
+twelve bumps. The spine keeps what the top's cells need at 50% utilization.
