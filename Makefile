@@ -2,6 +2,7 @@
 # of their inputs changes.
 
 include tools/tools.mk
+include scripts/own_checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
