@@ -49,3 +49,9 @@ sed -e 's|@TOP@|$(1)|g' -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib
 cd $(5) && eqcheck --config job.yaml > equiv.log 2>&1 || { tail -5 equiv.log; exit 1; }
 tail -1 $(5)/equiv.log
 endef
+
+# Four-state runs of the project's own benches: registers and undriven inputs start unknown.
+# $(call SIM_FOUR_STATE,bench top,files,cache folder,plusargs)
+SIM_THREADS ?= 2
+SIM_FOUR_STATE = $(SIM) sim --top $(1) --timescale 1ns/1ps --threads $(SIM_THREADS) \
+    --build-threads $(SIM_THREADS) --cache $(3) --seed 1 $(2) $(4)
