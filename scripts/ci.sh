@@ -37,6 +37,10 @@ step top_synthesis make synth-top
 step tile_early signoff run signoff/dem_tile.toml --early build/dem_tile/place_global.def --out "$out/tile_early"
 step top_early signoff run signoff/dem_top.toml --early build/dem_top/synth.v --out "$out/top_early"
 
+# four-state reset and clamp simulations
+step xprop make check-xprop
+step clamps make check-clamps
+
 # the floorplan check must catch a bad floorplan
 step floorplan_bad_input make check-floorplan-bad
 
