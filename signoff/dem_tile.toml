@@ -22,6 +22,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after the first global placement"
 
+# the tile passes test_mode to no wrapper, so synthesis leaves the port unread
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is a port of every tile for the top's test control; no logic of the tile reads it"
+
 [power]
 workload = "test=workload"
 

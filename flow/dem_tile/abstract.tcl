@@ -1,8 +1,11 @@
-# Abstract of the placed tile for the top
+# Abstract of the final tile for the top, and its functional constraints
 
-set start placed
+set start final
+set sdc constraints/dem_tile/func.sdc
+set ::clock_tree_built 1
 source flow/dem_tile/setup.tcl
 write_abstract_lef -bloat_occupied_layers $build/dem_tile.lef
+write_sdc $build/dem_tile.sdc
 
 # The tile blocks its whole bounding box on M1 to M6, notch included. The obstructions as
 # written run 23 nm past the box with the edge rails, so they are replaced by the box itself.

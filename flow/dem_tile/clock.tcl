@@ -20,6 +20,7 @@ check_placement
 check_constraints
 estimate_parasitics -placement
 report_clock_skew
+check_clock_slew 60
 report_stage cts
 set stage_report cts
 source flow/dem_tile/stage_paths.tcl

@@ -1,4 +1,4 @@
-# dem_tile timing view of one corner, from the routed tile with extracted wires. One corner is
+# dem_tile timing view and parasitics of one corner, from the final tile. One corner is
 # loaded per session, since with several the fast view takes the slow clock-to-output.
 
 set start final
@@ -9,5 +9,7 @@ set corner [lindex $corners 0]
 set name dem_tile_[string toupper $corner]
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$name.spef
+read_spef $build/$name.spef
 read_sdc constraints/dem_tile/view.sdc
 write_timing_model -library_name $name $build/$name.lib

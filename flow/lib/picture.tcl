@@ -2,4 +2,5 @@
 
 source flow/lib/kit.tcl
 read_def $::env(PICTURE_DEF)
-save_image -width 1600 $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width $::env(PICTURE_PNG)

@@ -37,3 +37,37 @@ proc run_hook {name} {
         source $::env(FLOW_HOOKS)/$name.tcl
     }
 }
+
+# Worst slew over every corner at the clock pins of registers, clock gates and tree buffers
+proc check_clock_slew {limit} {
+    set pins [get_pins -of_objects [all_registers] -filter "is_clock==1"]
+    foreach cell [get_cells -quiet -filter "ref_name =~ ICG*"] {
+        lappend pins {*}[get_pins -of_objects $cell -filter "name == CLK"]
+    }
+    foreach cell [get_cells -quiet clkbuf_*] {
+        lappend pins {*}[get_pins -of_objects $cell -filter "direction == input"]
+    }
+    set worst 0
+    set where none
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set where [get_full_name $pin]
+        }
+    }
+    puts [format "clock slew: worst %.1f ps at %s, %d pins, limit %s ps" $worst $where [llength $pins] $limit]
+    if {$worst > $limit} { error "clock slew over $limit ps at $where" }
+}
+
+# Stop where a global route leaves any gcell edge over its capacity
+proc check_congestion {report} {
+    set edges 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        set edges [regexp -all {violation type:} [read $channel]]
+        close $channel
+    }
+    puts "global route: $edges gcell edges over capacity"
+    if {$edges > 0} { error "global route overflows on $edges gcell edges ($report)" }
+}
