@@ -173,3 +173,177 @@ Tile placement). The ``VDD`` and ``VSS`` pins are M6 straps over the L, and
 the top connects ``VDD`` to VDD_DEM. In the top the south row of tiles is
 placed in R0 and the north row in MX, so that every tile's north edge faces the
 spine.
+
+Checks outside sign-off
+-----------------------
+
+Sign-off does not measure three targets of the requirements, so the project runs short
+checks of its own: the SLVT share, a four-state reset simulation and the clamp simulation.
+Each is a make target that fails make on a miss or when it cannot run. ``make check-own-bad``
+runs each check on a bad input and fails unless the check catches it. The simulations run
+the RTL with the kit-cell models in ``rtl/sim`` in the simulator's four-state mode, in which
+registers and undriven inputs start unknown.
+
+SLVT share
+~~~~~~~~~~
+
+``make check-slvt`` runs ``scripts/slvt_share.py``. It counts the instances of each threshold
+flavour by the suffix of the cell name (``_L``, ``_R``, ``_SL``) in the tile's final DEF, or
+its placed DEF before the tile is routed, and in the top's DEF. The whole design counts the
+top's own cells and eight times the tile's. Fill, decap and tap cells are left out, which
+gives the higher share. The check fails when any row is above 28%, and when a file is
+missing, cut short, or holds a cell without a flavour.
+
+Reset simulation
+~~~~~~~~~~~~~~~~
+
+``make check-xprop`` runs ``tb/dem_top_xprop_tb.sv``. Every input starts unknown. The bench
+drives ``srst_n`` and ``presetn`` low with ``sclk`` and ``pclk`` stopped at 0 and leaves
+``pmic_dem_good`` unknown. The DAC registers and the APB output registers are flops with
+synchronous resets, so they cannot be known before their clock runs. What the bench requires
+in each phase is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Clocks stopped, resets low
+     - Clocks running
+   * - ``pmic_dem_en``
+     - 0
+     - 0 in reset, known after it
+   * - Clamp outputs (inputs of the DAC registers)
+     - 0, with the tile outputs still unknown
+     -
+   * - ``pready``
+     - 0
+     - known
+   * - ``scan_out``
+     - 0
+     - known
+   * - ``dac_en_ch*``, ``dac_lsb_ch*``
+     - may be unknown
+     - 0 by the second sclk edge of the reset, known after it
+   * - ``pslverr``, ``irq``
+     - may be unknown
+     - known after the reset
+   * - ``prdata``
+     - may be unknown
+     - known at every completed transfer
+
+The clocks then start and each reset is held for its minimum length, 4 cycles of its own
+clock. From the release on, every control output is checked at each falling edge of sclk and
+pclk. The bench then powers the tiles up and checks that the DAC pins stay known when the
+clamps open, because the tiles leave their unknown state only through their own reset.
+
+Clamp simulation
+~~~~~~~~~~~~~~~~
+
+``make check-clamps`` runs ``tb/dem_top_clamp_tb.sv`` three times. Two runs replace every
+tile by ``tb/dem_tile_dark.v``, a stand-in whose outputs are all unknown, as an unpowered
+VDD_DEM gives. The third uses the tile RTL, since the closing time needs running tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tiles
+     - What is checked
+   * - ``func``
+     - stand-in
+     - After a functional reset, POWER_REQ is set while ``pmic_dem_good`` stays low, so the
+       sequencer waits in PMIC_ON. Every register and coefficient word is written and read
+       back, then POWER_REQ is cleared. Every top output stays known, and the DAC pins and
+       ``scan_out`` read 0.
+   * - ``shift``
+     - stand-in
+     - In ``test_mode`` with ``pmic_dem_good`` low, 400 tclk cycles of shift with a capture
+       cycle every 100. ``pmic_dem_en`` stays 1, every output stays known, and the DAC pins
+       and the tile scan outputs read 0.
+   * - ``close``
+     - RTL
+     - The tiles are powered up and run with samples that keep every channel's DAC pins
+       nonzero. ``pmic_dem_good`` then falls at 0.1, 0.45 and 0.85 of a cycle after an sclk
+       edge, once per power-up.
+
+The closing time (``FIGURE clamp_close_cycles``) is the sclk edge after the fall of
+``pmic_dem_good`` at which the clamp enables are low. The DAC pins read 0 one edge later,
+after the DAC register, and the bench counts the edges to that point at the ports. It fails
+above 4 edges, the bound in the interface specification. The fifth edge that a late
+synchronizer stage can add is not simulated.
+
+Results
+~~~~~~~
+
+The figures below are from ``make check-slvt check-xprop check-clamps`` on the
+build of the commit that added these checks (tile final DEF, top placed DEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Figure
+     - Limit
+     - Result
+   * - SLVT share, tile
+     - final DEF
+     - 11.33%
+     - 28%
+     - pass
+   * - SLVT share, top's own cells
+     - placed DEF
+     - 0.33%
+     - 28%
+     - pass
+   * - SLVT share, whole design
+     - top and 8 tiles
+     - 10.82%
+     - 28%
+     - pass
+   * - Reset simulation
+     - RTL
+     -
+     -
+     - pass
+   * - Clamp simulation, ``func`` and ``shift``
+     - RTL, stand-in tiles
+     -
+     -
+     - pass
+   * - Clamp closing time
+     - RTL
+     - 4 edges
+     - 4 edges
+     - pass
+
+Each check was seen to fail on these bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Failure reported
+   * - SLVT share
+     - the final tile netlist with every RVT cell renamed to SLVT
+     - tile at 72.99%, above 28%
+   * - SLVT share
+     - a missing file, and the tile DEF cut after 2,000 lines
+     - missing file, no COMPONENTS section
+   * - Reset simulation
+     - ``dem_top.v`` without the reset gate on ``pmic_dem_en``
+     - ``pmic_dem_en`` unknown with the clocks stopped
+   * - Reset simulation
+     - ``dem_apb_slave.v`` without the reset of ``pslverr``
+     - ``pslverr`` unknown after the reset
+   * - Clamp simulation
+     - ``dem_clamp.v`` with the LSB clamps tied open
+     - ``dac_lsb_ch0`` unknown in ``func``, and in ``close`` the pins are not 0 twenty edges
+       after the fall
+   * - Clamp simulation
+     - ``dem_top.v`` with the scan-out clamps opened by ``test_mode`` alone
+     - ``scan_out`` unknown in ``shift``
+
+The patched files are written to the build folder and the rest of the RTL is used as it
+stands. The simulations cover the RTL only, not the final netlists.
