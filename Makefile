@@ -200,5 +200,6 @@ ci:
 
 # Pictures committed for the README (doc/images), redrawn from the build
 .PHONY: readme-pictures
-readme-pictures: $(BUILD)/dem_top/placed.def
+readme-pictures: $(BUILD)/dem_top/placed.def $(BUILD)/dem_tile/final.png
 	$(LAYOUT_VIEW) scripts/readme_picture.tcl
+	cp $(BUILD)/dem_tile/final.png doc/images/dem_tile_routed.png

@@ -10,7 +10,7 @@ notched away from up to four carriers. Eight tiles sit under the always-on top,
 power sequencer for the switched VDD_DEM rail and the output clamps. The block
 moves 8 x 850 MS/s = 6.8 GS/s.
 
-![The top: two rows of four tiles around the always-on spine](doc/images/dem_top_placed.png)
+![One routed tile: the L-shaped outline with its southeast notch](doc/images/dem_tile_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and integration notes are in `doc/integration.rst`.
