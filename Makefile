@@ -203,3 +203,6 @@ ci:
 readme-pictures: $(BUILD)/dem_top/placed.def $(BUILD)/dem_tile/final.png
 	$(LAYOUT_VIEW) scripts/readme_picture.tcl
 	cp $(BUILD)/dem_tile/final.png doc/images/dem_tile_routed.png
+
+# Whole sign-off and flat timing
+include scripts/signoff.mk
