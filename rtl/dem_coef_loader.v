@@ -18,6 +18,7 @@ module dem_coef_loader #(
     input  wire                      pclk_reset_seen,
     input  wire [7:0]                pending_seen,
     input  wire                      load_enable,
+    input  wire                      load_stop,
     input  wire                      walk_request,
     input  wire [2:0]                walk_channel,
     input  wire                      serve_pending,
@@ -57,7 +58,7 @@ module dem_coef_loader #(
     end
 
     wire take_pending = serve_pending && pending_seen != 8'h00;
-    wire cancel = pclk_reset_seen || !load_enable;
+    wire cancel = pclk_reset_seen || !load_enable || load_stop;
     wire start = state == IDLE && (walk_request || take_pending) && !cancel && !grant_seen;
     wire [2:0] start_channel = walk_request ? walk_channel : pending_channel;
 

@@ -23,6 +23,7 @@ module dem_power_seq #(
     output reg        tile_clock_enable,
     output reg        tile_reset_n,
     output reg        load_enable,
+    output wire       load_stop,
     output reg  [7:0] clamp_open,
     output reg  [3:0] state,
     output wire       fault,
@@ -79,6 +80,10 @@ module dem_power_seq #(
     wire tiles_clocked = state == TILE_RESET || state == LOAD || state == LOAD_HOLD || state == LATENCY
                       || state == ON;
     wire walk_last = state == LOAD && result_done && walk_channel == 3'd7;
+
+    // A failure or a power-down that the sequencer takes at the next edge stops a load at that
+    // same edge, so that a swap issued then is never reported as done.
+    assign load_stop = pmic_fail || (tiles_clocked && !power_request_seen);
 
     reg       fail_lock;
     reg [3:0] next_state;

@@ -227,6 +227,7 @@ module dem_top (
     wire        pmic_enable;
     wire        tile_clock_enable;
     wire        tile_reset_n;
+    wire        load_stop;
     wire [7:0]  coef_we;
     wire [7:0]  coef_swap;
     wire [3:0]  coef_addr;
@@ -246,6 +247,7 @@ module dem_top (
         .tile_clock_enable(tile_clock_enable),
         .tile_reset_n(tile_reset_n),
         .load_enable(load_enable),
+        .load_stop(load_stop),
         .clamp_open(clamp_open),
         .state(sequencer_state),
         .fault(fault),
@@ -269,6 +271,7 @@ module dem_top (
         .pclk_reset_seen(pclk_reset_seen),
         .pending_seen(pending_seen),
         .load_enable(load_enable),
+        .load_stop(load_stop),
         .walk_request(walk_request),
         .walk_channel(walk_channel),
         .serve_pending(serve_pending),
