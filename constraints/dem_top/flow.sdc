@@ -7,3 +7,9 @@ source [file join [file dirname [info script]] clocks.sdc]
 
 set scan_budget 470
 source [file join [file dirname [info script]] ports.sdc]
+
+# scan_en is timed on sclk here, so its paths into the pclk flops fall under the sclk to pclk
+# crossing bound, which counts from the tree's mean arrival and leaves too little to cross the
+# die. scan_en is held at 0 in the functional sign-off modes and its shift timing is judged on
+# tclk in shift mode, so only its setup into pclk is released here.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks pclk]

@@ -1,23 +1,27 @@
-# dem_top clock trees
+# dem_top timing repair behind the clock trees
 
-set start placed
+set start cts_tree
 source flow/dem_top/setup.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-
-# The sample and DAC registers are port registers, spread from the west edge to every channel
-# foot. Sign-off holds them within 30 ps of the mean arrival, so the tree's skew is bounded
-# below that instead of being spent on timing. The test clock muxes and tile clock gates are
-# not copied, because the constraints and the scan chains find them by name.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -max_skew 25 -no_gate_clones
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again with it built
 set ::clock_tree_built 1
 read_sdc $sdc
-estimate_parasitics -placement
+
+# The shift hold buffers sit on paths that have room in functional mode, where setup repair would
+# take them out again; they are held as placed
+set shift_hold_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr shift_hold_cells
+    }
+}
+puts "clock stage: $shift_hold_cells shift hold buffers held"
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 
@@ -44,3 +48,11 @@ foreach {group pattern} {samples u_sample_reg_ch* dac u_dac_reg_ch*} {
 
 report_stage cts
 save_stage cts
+
+# Shift hold after the functional repair. The first new mode takes over the scenes and drops the
+# functional constraints, so this comes after the stage is saved.
+set_mode shift
+read_sdc constraints/dem_top/shift.sdc
+set_propagated_clock [all_clocks]
+with_output_to_variable shift_hold { report_worst_slack -min -digits 1 }
+puts "cts shift: [string trim $shift_hold]"

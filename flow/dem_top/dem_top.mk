@@ -14,14 +14,14 @@ TOP_SETUP := flow/dem_top/setup.tcl $(wildcard flow/lib/*.tcl) $(wildcard tools/
 TOP_IR_TILE_MW ?= 13.8
 TOP_IR_TOP_MW ?= 2
 
-.PHONY: floorplan-top place-top cts-top ir-top picture-top upf-top
+.PHONY: floorplan-top place-top cts-top route-top ir-top picture-top upf-top
 
 # $(call top_stage,script,log) runs one Tcl file of the top's flow and stops on a failed step or a
 # constraint that named nothing
 define top_stage
 $(TOP_ENV) $(PNR) $(1) > $(TOP_BUILD)/$(2).log 2>&1 || { tail -20 $(TOP_BUILD)/$(2).log; exit 1; }
 $(PNR_LOG_CHECK) $(TOP_BUILD)/$(2).log
-grep -h "^outline\|^scan\|^region\|^placed:\|^cts:\|^clock arrival\|^ir " $(TOP_BUILD)/$(2).log || true
+grep -h "^outline\|^scan\|^region\|^placed:\|^cts\|^clock \|^global_route:\|^routed:\|^ir " $(TOP_BUILD)/$(2).log || true
 endef
 
 floorplan-top: $(TOP_BUILD)/floorplan.odb
@@ -44,11 +44,25 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/placed.stamp
 
 cts-top: $(TOP_BUILD)/cts.odb
 
-$(TOP_BUILD)/cts.stamp: FORCE $(TOP_BUILD)/placed.odb $(TOP_SETUP) flow/dem_top/clock.tcl
+$(TOP_BUILD)/cts_tree.stamp: FORCE $(TOP_BUILD)/placed.odb $(TOP_SETUP) flow/dem_top/clock_tree.tcl
+	$(content_stamp)
+
+$(TOP_BUILD)/cts_tree.odb: $(TOP_BUILD)/cts_tree.stamp
+	$(call top_stage,flow/dem_top/clock_tree.tcl,clock_tree)
+
+$(TOP_BUILD)/cts.stamp: FORCE $(TOP_BUILD)/cts_tree.odb $(TOP_SETUP) flow/dem_top/clock.tcl
 	$(content_stamp)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	$(call top_stage,flow/dem_top/clock.tcl,clock)
+
+route-top: $(TOP_BUILD)/routed.odb
+
+$(TOP_BUILD)/routed.stamp: FORCE $(TOP_BUILD)/cts.odb $(TOP_SETUP) flow/dem_top/route.tcl
+	$(content_stamp)
+
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.stamp
+	$(call top_stage,flow/dem_top/route.tcl,route)
 
 # Early IR drop: the bumps feed each rail, and ir_report.py fails a rail over the top's share. The
 # same feed points go to sign-off as the top's power sources.
@@ -56,7 +70,7 @@ TOP_SOURCES ?= signoff/dem_top.sources.toml
 
 ir-top: $(TOP_BUILD)/ir/summary.md
 
-$(TOP_BUILD)/ir.stamp: FORCE $(TOP_BUILD)/placed.odb scripts/ir_top.tcl scripts/ir_setup.tcl scripts/ir_report.py \
+$(TOP_BUILD)/ir.stamp: FORCE $(TOP_BUILD)/placed.odb scripts/ir_top.tcl scripts/ir_report.py \
         flow/dem_top/dem_top.mk
 	$(content_stamp)
 

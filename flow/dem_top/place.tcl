@@ -70,6 +70,12 @@ region_for samples [list \
     [list 0 $spine_bottom [expr {3 * $tile_x(0)}] $spine_top]] \
     [list {^u_sample_reg_ch[0-7]\.}]
 
+# Test clock muxes by the clock ports, just east of the sample registers, so that each clock
+# reaches its mux on a short wire and the trees start at the west end of the spine. The legalizer
+# cannot serve two regions on one box, so the boxes do not overlap.
+region_for clock_muxes [list [list [expr {3 * $tile_x(0)}] $spine_bottom [expr {4 * $tile_x(0)}] $spine_top]] \
+    [list {^u_sclk_mux\.} {^u_pclk_mux\.}]
+
 global_placement -timing_driven -density 0.6
 source flow/dem_top/scan_stitch.tcl
 

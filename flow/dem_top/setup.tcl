@@ -24,7 +24,10 @@ if {[info exists start]} {
     link_design $design
 }
 
-set sdc constraints/dem_top/flow.sdc
+# The layout's own constraints, unless the stage names others
+if {![info exists sdc]} {
+    set sdc constraints/dem_top/flow.sdc
+}
 read_sdc $sdc
 source flow/lib/rc.tcl
 run_hook setup
