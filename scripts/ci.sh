@@ -26,8 +26,8 @@ step() {
 }
 
 # function at both levels
-step tile_function signoff run signoff/dem_tile.toml --only lock,design,bench,mutants --out "$out/tile_function"
-step top_function signoff run signoff/dem_top.toml --only lock,design,bench,mutants --out "$out/top_function"
+step tile_function signoff run signoff/dem_tile.toml --only lock,design,bench,coverage,mutants --out "$out/tile_function"
+step top_function signoff run signoff/dem_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
 
 # tile flow through global placement, with the equivalence proof and the floorplan check
 step tile_flow make ci-flow
