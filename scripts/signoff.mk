@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 6
 FLAT := $(BUILD)/flat
 FLAT_MODES := func:SS func:FF shift:SS shift:FF tiles_off:SS tiles_off:FF
 
-.PHONY: signoff signoff-tile signoff-top own-checks flat-timing flat-timing-bad
+.PHONY: signoff signoff-tile signoff-top own-checks flat-timing flat-timing-bad ir-maps ir-maps-bad
 
 signoff: signoff-tile signoff-top own-checks
 
@@ -15,7 +15,7 @@ signoff-top: signoff-tile top
 	signoff run signoff/dem_top.toml -j $(SIGNOFF_JOBS)
 
 own-checks: signoff-top
-	$(MAKE) flat-timing flat-timing-bad scan-shift-tile scan-shift-tile-bad check-floorplan check-floorplan-bad \
+	$(MAKE) flat-timing flat-timing-bad ir-maps ir-maps-bad scan-shift-tile scan-shift-tile-bad check-floorplan check-floorplan-bad \
 	    check-slvt check-xprop check-clamps check-own-bad
 
 # Flat timing reads both levels' netlists and parasitics as the sign-off runs wrote them
@@ -37,3 +37,19 @@ flat-timing-bad:
 	    echo "flat timing passed a 600 ps sclk"; exit 1; fi
 	@grep -q 'FLAT TIMING FAIL func SS' $(FLAT)/bad.log || { tail -5 $(FLAT)/bad.log; echo "flat timing failed for another reason"; exit 1; }
 	@echo "flat timing caught the 600 ps sclk:"; grep -h '^flat ' $(FLAT)/bad.log
+
+# IR drop of each rail through both levels at 1.25 times the peak workload, and maps of it
+ir-maps:
+	python3 scripts/ir_maps.py --tile $(BUILD)/signoff/dem_tile --top $(BUILD)/signoff/dem_top --maps $(BUILD)/ir_maps
+
+# The same with the top's VDD pulled 25 mV lower everywhere must fail
+ir-maps-bad:
+	@rm -rf $(BUILD)/ir_maps_bad && mkdir -p $(BUILD)/ir_maps_bad/ir
+	@cp $(BUILD)/signoff/dem_top/ir/VDD_DEM.voltage.csv $(BUILD)/signoff/dem_top/ir/VSS.voltage.csv $(BUILD)/ir_maps_bad/ir/
+	@awk -F, 'BEGIN { OFS = "," } NR == 1 { print; next } { $$NF = sprintf("%.6f", $$NF - 0.025); print }' \
+	    $(BUILD)/signoff/dem_top/ir/VDD.voltage.csv > $(BUILD)/ir_maps_bad/ir/VDD.voltage.csv
+	@if python3 scripts/ir_maps.py --tile $(BUILD)/signoff/dem_tile --top $(BUILD)/ir_maps_bad \
+	    --maps $(BUILD)/ir_maps_bad/maps > $(BUILD)/ir_maps_bad/report.txt 2>&1; then \
+	    cat $(BUILD)/ir_maps_bad/report.txt; echo "the IR check passed a 25 mV drop"; exit 1; fi
+	@grep -q '^VDD .* FAIL' $(BUILD)/ir_maps_bad/report.txt || { cat $(BUILD)/ir_maps_bad/report.txt; echo "the IR check failed for another reason"; exit 1; }
+	@echo "the IR check caught a 25 mV drop on VDD:"; grep '^VDD ' $(BUILD)/ir_maps_bad/report.txt
