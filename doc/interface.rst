@@ -652,6 +652,13 @@ TILE_RESET_CYCLES  16     19 ns     tile reset with clocks on, at power-up
 LATENCY_CYCLES     8      9.4 ns    pipeline fill before the clamps open
 =================  =====  ========  ==========================================
 
+For example, after ``srst_n`` rises with ``sclk`` running, POWER_REQ at 1, the
+fault lock clear and ``pmic_dem_good`` low, ``pmic_dem_en`` rises at sclk edge
+2 + OFF_CYCLES + 2 (edge 2052), counting the first sclk edge after ``srst_n``
+rises as edge 1. The internal reset is released at edge 2, the sequencer enters
+OFF at edge 2 + OFF_CYCLES and PMIC_ON one edge later, and the enable register
+follows one edge after that.
+
 POWER_REQ reaches the sequencer through a two-stage synchronizer. Each value
 stays for at least two pclk cycles, so the sequencer sees each change. The
 table gives the outcome of a change in each state.

@@ -502,6 +502,16 @@ module dem_tile_tb;
         load_bank(16'h0000);
         swap();
         run(300);
+
+        // Walking-one seeds over a tied bank
+        // Each one-hot seed must run as written, which the rotated thermometer code shows from
+        // the first decision after the swap.
+        equal_bank(0);
+        for (int bit_index = 0; bit_index < 16; bit_index++) begin
+            load_bank(16'h1 << bit_index);
+            swap();
+            run(40);
+        end
     endtask
 
     task automatic run_reset();

@@ -29,6 +29,9 @@ module dem_top_tb;
     localparam int TILE_RESET_CYCLES = 16;
     localparam int LATENCY_CYCLES = 8;
     localparam int SRST_MINIMUM = 4;
+    // Internal reset released at edge 2, OFF_WAIT for OFF_CYCLES, one cycle of OFF, one of
+    // PMIC_ON before its output register
+    localparam int SRST_TO_ENABLE = 2 + OFF_CYCLES + 2;
     localparam int PRESET_MINIMUM = 4;
     localparam int TOP_LATENCY = 6;
 
@@ -1465,6 +1468,29 @@ module dem_top_tb;
         align_models();
         wait_edges(400);
         apb_expect(STATUS, 32'h00ff_001f, {8'hff, 8'h00, 3'b000, 1'b1, ST_ON});
+
+        // Walking-one seeds
+        // The two loads above gave channel c seed bits c and c + 8. Each further wake moves the
+        // single set bit on by one, so every channel runs with every one-hot seed, which a seed
+        // taken for zero would replace by 16'hACE1. The last wake gives channel 5 the bit that
+        // seed 0 took from it, and every other channel seed 0.
+        for (int shift = 1; shift <= 16; shift++) begin
+            if (shift == 8) begin
+                continue;
+            end
+            power_down();
+            wait_status(32'h0000_000f, {28'h0, ST_OFF}, 600, "OFF between seed loads");
+            for (int c = 0; c < channels; c++) begin
+                if (shift < 16) begin
+                    store_write(c, 15, 16'h1 << ((c + shift) % 16));
+                end else begin
+                    store_write(c, 15, (c == 5) ? 16'h0020 : 16'h0000);
+                end
+            end
+            power_up(1'b1);
+            wait_edges(100);
+        end
+        apb_expect(STATUS, 32'h00ff_001f, {8'hff, 8'h00, 3'b000, 1'b1, ST_ON});
     endtask
 
     task automatic run_band();
@@ -1666,6 +1692,34 @@ module dem_top_tb;
         apb_expect(coef_offset(4, 2), 32'hffffffff, 32'h123);
         apb_expect(LOAD, 32'hff, 32'h0);
         wait_status(32'h00ff_ff1f, {8'h00, 8'h00, 3'b000, 1'b0, ST_OFF_WAIT}, 20, "OFF_WAIT after srst_n in a load");
+        power_up(1'b0);
+        wait_edges(200);
+        apb_expect(STATUS, 32'h00ff_ff1f, {8'hff, 8'h00, 3'b000, 1'b1, ST_ON});
+
+        // Exact enable timing after srst_n
+        // With a fast PMIC, good is low long before the off time ends, so only the count holds
+        // the enable. The first sclk edge after srst_n rises is edge 1.
+        pmic_fall_ns = 300;
+        begin
+            int edges = 0;
+            all_modes(CHECK_NONE);
+            pulse_srst(SRST_MINIMUM);
+            while (edges < SRST_TO_ENABLE + 100) begin
+                @(posedge sclk);
+                edges++;
+                @(negedge sclk);
+                if (edges == 1) begin
+                    all_modes(CHECK_ZERO);
+                end
+                if (pmic_dem_en === 1'b1) begin
+                    break;
+                end
+            end
+            if (edges != SRST_TO_ENABLE) begin
+                fail($sformatf("pmic_dem_en rose after edge %0d from the release of srst_n, expected %0d",
+                               edges, SRST_TO_ENABLE));
+            end
+        end
         power_up(1'b0);
         wait_edges(200);
         apb_expect(STATUS, 32'h00ff_ff1f, {8'hff, 8'h00, 3'b000, 1'b1, ST_ON});
@@ -2423,8 +2477,12 @@ module dem_top_tb;
         if (pmic_dem_en !== 1'b1) begin
             fail("pmic_dem_en not high in test_mode after good fell");
         end
-        if (scan_out !== 18'h0) begin
-            fail($sformatf("scan_out %h with good low", scan_out));
+        // Chains 16 and 17 are the top's own always-on flops and pass no clamp.
+        if (scan_out[15:0] !== 16'h0) begin
+            fail($sformatf("tile scan_out %h with good low", scan_out[15:0]));
+        end
+        if ($isunknown(scan_out[17:16])) begin
+            fail("top scan_out unknown with good low");
         end
 
         // srst_n low does not lower the enable in test mode
