@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Stream a routed ASAP7 DEF to GDS, with the kit's cell layouts placed as instances."""
+"""Stream a routed ASAP7 DEF to GDS, with the kit's cell layouts and any hardened blocks' GDS
+placed as instances."""
 
 import argparse
 import os
@@ -12,6 +13,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("gds_file")
+    parser.add_argument("--macro", nargs=2, action="append", default=[], metavar=("LEF", "GDS"),
+                        help="a hardened block: its abstract and its final GDS")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     args = parser.parse_args()
 
@@ -26,7 +29,8 @@ def main():
     # elsewhere then loses its vias with only a warning. Every LEF is given by full path instead.
     lef = os.path.join(platform, "lef")
     config.lef_files = [os.path.join(lef, "asap7_tech_1x_201209.lef")] + [
-        os.path.join(lef, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
+        os.path.join(lef, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")] + [
+        os.path.abspath(macro_lef) for macro_lef, _ in args.macro]
     config.read_lef_with_def = False
 
     # Cells come from the kit's GDS through their FOREIGN names, never from their LEF shapes
@@ -42,6 +46,15 @@ def main():
     layout = db.Layout()
     layout.read(args.def_file, options)
     top = layout.top_cell()
+
+    # Hardened blocks. The DEF leaves each one an empty cell of its name, which the block's GDS
+    # then overwrites; the kit cells inside that GDS are the same as those already read.
+    macro_options = db.LoadLayoutOptions()
+    macro_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for _, macro_gds in args.macro:
+        layout.read(macro_gds, macro_options)
+    if args.macro:
+        print(f"gds_merge: {len(args.macro)} hardened blocks merged")
 
     # Every placed cell must have found its layout
     empty = sorted({layout.cell(inst.cell_index).name for inst in top.each_inst()

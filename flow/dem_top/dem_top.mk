@@ -14,7 +14,7 @@ TOP_SETUP := flow/dem_top/setup.tcl $(wildcard flow/lib/*.tcl) $(wildcard tools/
 TOP_IR_TILE_MW ?= 13.8
 TOP_IR_TOP_MW ?= 2
 
-.PHONY: floorplan-top place-top cts-top route-top ir-top picture-top upf-top
+.PHONY: floorplan-top place-top cts-top route-top eco-top gds-top ir-top picture-top upf-top top
 
 # $(call top_stage,script,log) runs one Tcl file of the top's flow and stops on a failed step or a
 # constraint that named nothing
@@ -64,6 +64,30 @@ $(TOP_BUILD)/routed.stamp: FORCE $(TOP_BUILD)/cts.odb $(TOP_SETUP) flow/dem_top/
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.stamp
 	$(call top_stage,flow/dem_top/route.tcl,route)
 
+# Timing ECO on extracted wires, which gives the final top
+eco-top: $(TOP_BUILD)/final.odb
+
+$(TOP_BUILD)/final.stamp: FORCE $(TOP_BUILD)/routed.odb $(TOP_SETUP) flow/dem_top/eco.tcl
+	$(content_stamp)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
+	$(call top_stage,flow/dem_top/eco.tcl,eco)
+
+# GDS of the final top, with the kit's cells and the tiles' own GDS merged in
+TOP_TILE_GDS := $(BUILD)/dem_tile/final.gds
+
+gds-top: $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_TILE_LEF) $(TOP_TILE_GDS) scripts/gds_merge.py
+	python3 scripts/gds_merge.py $(TOP_BUILD)/final.def $(TOP_BUILD)/final.part.gds \
+	    --macro $(TOP_TILE_LEF) $(TOP_TILE_GDS) > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
+	mv $(TOP_BUILD)/final.part.gds $@
+	grep '^gds_merge' $(TOP_BUILD)/gds.log
+
+# Everything the top's sign-off reads: the netlist, the final layout and GDS, the tile's views
+top: $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png $(TOP_TILE_GDS) \
+        $(foreach corner,SS TT FF,$(BUILD)/dem_tile/dem_tile_$(corner).lib)
+
 # Early IR drop: the bumps feed each rail, and ir_report.py fails a rail over the top's share. The
 # same feed points go to sign-off as the top's power sources.
 TOP_SOURCES ?= signoff/dem_top.sources.toml
@@ -86,9 +110,15 @@ $(TOP_BUILD)/dem_top.read.upf: upf/dem_top.upf flow/dem_top/upf.tcl $(TOP_BUILD)
 	$(call top_stage,flow/dem_top/upf.tcl,upf)
 	test -s $@
 
-picture-top: $(TOP_BUILD)/placed.png
+picture-top: $(TOP_BUILD)/placed.png $(TOP_BUILD)/final.png
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.odb flow/dem_top/picture.tcl
 	FLOW_BUILD=$(TOP_BUILD) TILE_LEF=$(TOP_TILE_LEF) PICTURE_DEF=$(TOP_BUILD)/placed.def PICTURE_PNG=$@ \
 	    $(LAYOUT_VIEW) flow/dem_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+	test -s $@
+
+# The routed top, about 900 px wide and small enough for the documents
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/dem_top/picture.tcl
+	FLOW_BUILD=$(TOP_BUILD) TILE_LEF=$(TOP_TILE_LEF) PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ \
+	    PICTURE_RESOLUTION=0.575 $(LAYOUT_VIEW) flow/dem_top/picture.tcl > $(TOP_BUILD)/picture_final.log 2>&1 || { tail -20 $(TOP_BUILD)/picture_final.log; exit 1; }
 	test -s $@

@@ -9,10 +9,22 @@ proc port_names {patterns} {
 }
 
 # DAC ports at the channel feet
-# Column 3's channel is the east margin.
+# Column 3's channel is the east margin. The pin placer does not see the grid's M5 strap pairs
+# (5.4 um pitch, 0.3 um offset, 0.312 um a pair) that run to the die edge in the channels, and
+# pins put on them shorted at the router, so each channel's pins take the free span after its
+# first strap pair.
+set strap_pitch 5.4
+set strap_offset 0.3
+set strap_pair 0.312
 for {set c 0} {$c < 4} {incr c} {
-    set x0 [expr {$tile_x($c) + $tile_width + 0.5}]
-    set x1 [expr {$tile_x($c) + $tile_width + $channel - 0.5}]
+    set channel_west [expr {$tile_x($c) + $tile_width + 0.5}]
+    set channel_east [expr {$tile_x($c) + $tile_width + $channel - 0.5}]
+    set strap [expr {$strap_offset + $strap_pitch * ceil(($channel_west - $strap_offset) / $strap_pitch)}]
+    set x0 [expr {$strap + $strap_pair + 0.1}]
+    set x1 [expr {$strap + $strap_pitch - 0.1}]
+    if {$x1 > $channel_east} {
+        error "channel $c has no free span between M5 straps for its DAC pins"
+    }
     set north [expr {$c + 4}]
     set_io_pin_constraint -region bottom:[format %.3f $x0]-[format %.3f $x1] \
         -pin_names [port_names "dac_en_ch$c\[*\] dac_lsb_ch$c\[*\]"]

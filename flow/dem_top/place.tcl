@@ -79,6 +79,11 @@ region_for clock_muxes [list [list [expr {3 * $tile_x(0)}] $spine_bottom [expr {
 global_placement -timing_driven -density 0.6
 source flow/dem_top/scan_stitch.tcl
 
+# Port buffers. Synthesis folds the sample registers' reset into an AND at the D pin and drives
+# the DAC pins from the scan flops' inverted outputs, so without them most ports meet logic cells
+# directly.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
 # scan_en reaches every flop and tile across the die and is free in the layout's constraints, so
 # its tree is repaired for setup here rather than left to the clock tree stage
 estimate_parasitics -placement
