@@ -3,62 +3,67 @@
 Kumamoto-DEM is the spectral-shaping dynamic element matching encoder of an
 eight-channel base-station transmit DAC, in ASAP7 at 850 MHz. Each channel is a
 hardened tile, `dem_tile`, that turns one 16-bit sample per cycle into fifteen
-unary element enables and twelve binary LSBs, choosing the elements by a
-fourteen-tap FIR of each element's usage error so that the mismatch noise is
+unary element enables and twelve binary LSBs. It chooses the elements by a
+fourteen-tap FIR of each element's usage error, so that the mismatch noise is
 notched away from up to four carriers. Eight tiles sit under the always-on top,
 `dem_top`, which holds the APB slave, the always-on coefficient store, the
-power sequencer for the switched VDD_DEM rail and the output clamps. The block
+power sequencer of the switched VDD_DEM rail and the output clamps. The block
 moves 8 x 850 MS/s = 6.8 GS/s.
 
 ![One routed tile: the L-shaped outline with its southeast notch](doc/images/dem_tile_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
-`doc/interface.rst`, and integration notes are in `doc/integration.rst`.
+`doc/interface.rst`, the design review table is `doc/design_review.rst`, and
+integration notes are in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. No level has a whole sign-off run yet.
-The figures below come from the runs recorded in `runs/`, on commit
-`@FIGURES_COMMIT@` and the work tree it was built from.
+@STATUS@
 
-| target | limit | measured | where |
+| target | limit | measured | run |
 |---|---|---|---|
-| sclk | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV, 35 ps | tile: +63 ps setup at SS, +8.8 ps hold at FF, routed trial | runs/tile_route_trial.rst |
-| throughput | 1 sample per cycle per tile, 8 at the top | 1.000 (tile bench), 8 (top bench) | bench runs `workload` |
-| sample to enable latency | at most 8 cycles, identical in every tile | 6 cycles at the top, every channel; 4 in the tile | top bench runs `powerup`, `workload` |
-| SLVT share | at most 28% of instances | tile synthesis 10.8% | runs/sizing.rst |
-| tile utilization | 52% of the L | outline sized for 52%; 55.7% placed with taps and repair | runs/tile_placement.rst |
-| IR drop, tile share | 0.4% | 0.278% (routed trial tile) | runs/tile_route_trial.rst |
-| IR drop, top share | 2.0% | VDD 0.57%, VDD_DEM 0.87%, VSS 0.69% (early estimate) | runs/top_ir_early.rst |
-| tile instances | planned 26,000 (ceiling 52,000) | 24,372 synthesized, 28,095 placed | runs/sizing.rst |
-| top instances, own | planned 12,000 (ceiling 24,000) | 9,014 synthesized | runs/sizing.rst |
-| coefficient store | under 2,000 bits | 1,472 bits | doc/plan.rst |
+| sclk, setup | 1.176 ns at SS (0.63 V, 100 C), 5% OCV, 35 ps | tile +37.6 ps, top +117.2 ps, every mode | whole sign-off runs |
+| hold | 0 at FF, 8 ps uncertainty | tile +13.1 ps, top +8.1 ps, every mode | whole sign-off runs |
+| throughput | 1 sample per cycle per tile, 8 at the top | 1.000 and 8.000 | bench runs `workload` |
+| sample to enable latency | at most 8 cycles, identical in every tile | 6 cycles in every channel | top bench runs `powerup`, `workload` |
+| SLVT share | at most 28% of instances | @SLVT@ | `make check-slvt` |
+| tile utilization | 52% of the L | outline sized for 52%; 57.3% placed with taps, tree and repair | runs/tile_signoff.rst |
+| IR drop at 1.25 x peak | 3% on VDD, VDD_DEM and VSS | @IR@ | `make ir-maps` |
+| IR drop, tile share | 0.4% | 0.271% | tile whole sign-off |
+| IR drop, top share | 2.0% | VDD 0.661%, VDD_DEM 0.613%, VSS 0.769% | top whole sign-off |
+| clamps with VDD_DEM off | no top output or always-on flop unknown | pass; clamps closed 4 sclk edges after power-good falls | `make check-clamps` |
+| tile instances | 26,000 planned, 52,000 ceiling | 24,372 synthesized, 28,401 placed | runs/sizing.rst |
+| top instances, own | 12,000 planned, 24,000 ceiling | 9,028 synthesized, 14,031 placed | runs/top_signoff.rst |
+| all instances | about 220,000 | about 241,000 placed | |
+| coefficient store | under 2,000 bits | 1,472 bits (L = 14) | doc/plan.rst |
 
-Closed so far: the specification and review table, the reference model, the
-RTL of both levels, the tile testbench (bit exact, mutants and coverage pass),
-constraints by mode at both levels, the flow through placement at both levels,
-the equivalence proof of the placed tile, and the early IR run of the top.
+The figures come from the runs recorded in `runs/` on the work tree of commit
+`@COMMIT@`. `runs/signoff.csv` holds each level's recorded sign-off figures.
 
-Open: see `signoff/pending` and `tb/pending`. Both levels still need their
-whole sign-off runs, GDS, DRC and LVS, the scan shift simulation, the
-project's own sign-off scripts and RTL freeze.
+The RTL was frozen at commit `ee61f49`. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+What is open is listed in `signoff/pending` and below:
+
+@OPEN@
 
 ## Building
 
 Needed tools: the installed `signoff` command (the project's sign-off), GNU
-make, Python 3, Verilator and the tools listed in `tools/README.rst`, which
-also says which tool runs each step. Nothing else is fetched.
+make, Python 3, Verilator, OpenROAD and KLayout, and the tools listed in
+`tools/README.rst`, which also says which tool runs each step. Nothing is
+fetched from outside.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks (the test command): sign-off's lock, design, bench and mutant checks at both levels, the tile flow through global placement with its equivalence proof and floorplan check, the top's synthesis, the early sign-off checks at both levels |
-| `make place-tile` | the tile from RTL through detailed placement, its abstract and picture |
-| `make place-top` | the top's floorplan, grid and placement on the tile's abstract |
-| `make ir-top` | the early IR run of the top |
-| `make ci-flow` | the tile through global placement, proved equal to its RTL |
+| `bash .ci/run` | the landing checks: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile through global placement with its equivalence proof and floorplan check, the top's synthesis, the early sign-off checks of both levels, the reset and clamp simulations, and the floorplan check on a bad input |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, then flat timing, IR maps, the scan shift simulation and the own checks, each with its bad input |
+| `make tile` | the tile through GDS, abstract and timing views |
+| `make top` | the top through GDS with the tiles merged |
+| `make ir-top` | the early IR run of the placed top |
 
-`build/` holds every result and is never committed. Stages are redone only
-when the content of their inputs changes.
+`build/` holds every result and is never committed. A stage is redone only
+when the content of its inputs changes.
 
 ## Layout of the repository
 
@@ -66,13 +71,14 @@ when the content of their inputs changes.
 |---|---|
 | `rtl/` | Verilog of both levels, one module per file; `rtl/sim/` holds simulation models of the kit cells that the RTL instantiates |
 | `model/` | cycle-accurate reference model of one tile |
-| `tb/` | self-checking testbenches of both levels |
+| `tb/` | self-checking testbenches of both levels, and the benches of the reset and clamp simulations |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library and the scripts of each block |
 | `tools/` | tool settings, the synthesis script and the make include |
-| `scripts/` | the project's own checks and the CI script |
+| `scripts/` | the project's own checks, the GDS merge and the CI script |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions for sign-off |
 | `upf/` | power intent |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and their records |
+| `tests/cases/` | bad inputs of the project's own checks |
