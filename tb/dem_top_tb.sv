@@ -2509,9 +2509,12 @@ module dem_top_tb;
         end
         scan_en = 1'b0;
 
-        // Back to functional mode: the reset clears the fault, a new request powers up
+        // Back to functional mode: the reset clears the fault, a new request powers up.
+        // Shifting has loaded the store and registers with the scan pattern on a netlist with
+        // chains, so presetn clears the store back to its reset values first.
         test_mode = 1'b0;
         all_modes(CHECK_NONE);
+        pulse_presetn(PRESET_MINIMUM);
         srst_n = 1'b0;
         repeat (20) @(posedge sclk);
         #0.2;
