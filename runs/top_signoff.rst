@@ -78,3 +78,38 @@ g_pending[1].u_pending_sync.stage1), sclk port registers within 7.5 ps of
 their mean, 14,031 placed cells, 1,833 um2 of cells, 169.8 mm of wire,
 router 0, DRC 0 beyond the stock markers, LVS clean. About 32,000 decap
 cells fill the spine and channels.
+
+Second whole run and the checks beside it
+-----------------------------------------
+
+With the crossings listed and the tile's judged GDS restored, the run with
+``--record`` failed only gatesim. On the final netlist the scanpath run's
+shift loads the coefficient store with the scan pattern, and the power-up
+after it met unknown coefficients (the RTL has no chains, so the RTL runs had
+passed). The bench now clears the store with ``presetn`` after shifting, and
+the run passes on a rebuild of sign-off's own gate-level bench from every
+start.
+
+::
+
+    SIGNOFF FAIL dem_top (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, faults, record
+
+On that run's netlists and parasitics the project's own checks gave:
+
+=====================================  ===========================================  ======
+check                                  figure                                       result
+=====================================  ===========================================  ======
+flat timing, func, SS and FF           setup +37.5 ps (a tile path), hold +13.1 ps  pass
+flat timing, shift, SS and FF          setup +261.4 ps, hold +13.1 ps               pass
+flat timing, tiles_off, SS and FF      setup +117.5 ps, hold +16.8 ps               pass
+IR at 1.25 x peak, VDD                 0.827% (top 4.63 mV)                         pass
+IR at 1.25 x peak, VDD_DEM             1.101% (top 4.29 mV, tile 1.88 mV)           pass
+IR at 1.25 x peak, VSS                 1.301% (top 5.38 mV, tile 1.90 mV)           pass
+scan shift, 18 chains                  16 x 1,166, 528 and 1,569 flops              pass
+SLVT share                             tile 11.33%, top 1.35%, design 10.75%        pass
+=====================================  ===========================================  ======
+
+Each of these checks was also seen to fail on its bad input: flat timing with
+sclk cut to 600 ps (-538.5 ps), the IR check with the top's VDD 25 mV lower
+(5.29%), and the scan shift with a cut link in chain 16 and with a tile's
+scan-out clamp tied shut.

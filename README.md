@@ -18,7 +18,15 @@ integration notes are in `doc/integration.rst`.
 
 ## Status
 
-@STATUS@
+The design is **not signed off** yet. Each level passes its whole sign-off
+run on the current build (`SIGNOFF PASS` for `dem_tile`; `dem_top` as stated
+below), and the project's own checks pass, but `make signoff` has not yet
+been run from a clean checkout in one go, which is what signs the design off.
+
+| level | whole sign-off run | verdict |
+|---|---|---|
+| `dem_tile` | every check, every mode at SS and FF | SIGNOFF PASS (28 passed) |
+| `dem_top` | every check, every mode at SS and FF | @TOPVERDICT@ |
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -26,9 +34,9 @@ integration notes are in `doc/integration.rst`.
 | hold | 0 at FF, 8 ps uncertainty | tile +13.1 ps, top +8.1 ps, every mode | whole sign-off runs |
 | throughput | 1 sample per cycle per tile, 8 at the top | 1.000 and 8.000 | bench runs `workload` |
 | sample to enable latency | at most 8 cycles, identical in every tile | 6 cycles in every channel | top bench runs `powerup`, `workload` |
-| SLVT share | at most 28% of instances | @SLVT@ | `make check-slvt` |
+| SLVT share | at most 28% of instances | tile 11.33%, top's own cells 1.35%, design 10.75% | `make check-slvt` |
 | tile utilization | 52% of the L | outline sized for 52%; 57.3% placed with taps, tree and repair | runs/tile_signoff.rst |
-| IR drop at 1.25 x peak | 3% on VDD, VDD_DEM and VSS | @IR@ | `make ir-maps` |
+| IR drop at 1.25 x peak | 3% on VDD, VDD_DEM and VSS | VDD 0.83%, VDD_DEM 1.10%, VSS 1.30% (top and tile drops added, x 1.25) | `make ir-maps` |
 | IR drop, tile share | 0.4% | 0.271% | tile whole sign-off |
 | IR drop, top share | 2.0% | VDD 0.661%, VDD_DEM 0.613%, VSS 0.769% | top whole sign-off |
 | clamps with VDD_DEM off | no top output or always-on flop unknown | pass; clamps closed 4 sclk edges after power-good falls | `make check-clamps` |
@@ -45,7 +53,25 @@ report, a review or a failing test.
 
 What is open is listed in `signoff/pending` and below:
 
-@OPEN@
+- `make signoff` from a clean checkout, end to end in one go, has not been
+  run. The levels were signed off stage by stage on the same sources.
+- The tile is placed at 57.3% of its L with taps, clock tree, port buffers and
+  repair, against the 52% to which its outline is sized. The floorplan check
+  takes 52% with a band of 6 points.
+- The design holds about 241,000 placed instances against the plan's 220,000,
+  because taps, port buffers, hold buffers and decap come on top of the
+  synthesized 24,372 instances a tile.
+- Sign-off reads the kit's DRC deck on a sample of the 10 um windows of each
+  level (36 of 96 on the tile), so the whole die has not been read by the deck.
+- The asynchronous assertion of the internal resets is listed as a crossing of
+  scheme other with its reason, which sign-off accepts without verifying.
+- Two mutants survive at the top: a rotation bit in one pair's priority
+  subtraction that no input can show, and the reset value of one tile output
+  bit that the clamps hide at the top's ports (the tile bench catches it).
+- The four-state reset and clamp simulations run on the RTL, not on the
+  layout netlists.
+- Verilator shows no unknown values, so the top's scan shift simulation
+  compares two random starts; a four-state run of the same bench passes too.
 
 ## Building
 
