@@ -24,4 +24,5 @@ top ECO on extracted wires  top    ECO             +94.4           0         +11
 top first whole run         top    sign-off, FAIL  +117.2          0         +8.1          0         0    1,833            top_signoff.rst
 top run with record         top    sign-off, FAIL  +117.2          0         +8.1          0         0    1,833            top_signoff.rst
 flat, both levels, func     both   flat timing     +37.5           0         +13.1         n/a       n/a  n/a              top_signoff.rst
+top final whole run         top    sign-off, PASS  +117.2          0         +8.1          0         0    1,833            top_signoff.rst
 ==========================  =====  ==============  ==============  ========  ============  ========  ===  ===============  ====================

@@ -113,3 +113,16 @@ Each of these checks was also seen to fail on its bad input: flat timing with
 sclk cut to 600 ps (-538.5 ps), the IR check with the top's VDD 25 mV lower
 (5.29%), and the scan shift with a cut link in chain 16 and with a tile's
 scan-out clamp tied shut.
+
+Third whole run
+---------------
+
+The whole run with the corrected bench and the recorded row passed every
+check (build/signoff/dem_top, 30 passed):
+
+::
+
+    SIGNOFF PASS dem_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those of the second run: setup +117.2 ps, hold +8.1 ps,
+113.65 mW, 14,031 placed cells, port skew 42 ps and clock slew 29.2 ps.

@@ -18,15 +18,16 @@ integration notes are in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off** yet. Each level passes its whole sign-off
-run on the current build (`SIGNOFF PASS` for `dem_tile`; `dem_top` as stated
-below), and the project's own checks pass, but `make signoff` has not yet
-been run from a clean checkout in one go, which is what signs the design off.
+Both levels give `SIGNOFF PASS` in their whole sign-off runs, and the
+project's own checks pass on the same build. The design is still **not
+signed off**: those runs were made stage by stage on these sources, and
+`make signoff` has not yet completed from a clean checkout in one go, which is
+what signs the design off.
 
 | level | whole sign-off run | verdict |
 |---|---|---|
 | `dem_tile` | every check, every mode at SS and FF | SIGNOFF PASS (28 passed) |
-| `dem_top` | every check, every mode at SS and FF | @TOPVERDICT@ |
+| `dem_top` | every check, every mode at SS and FF | SIGNOFF PASS (30 passed) |
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,7 +47,7 @@ been run from a clean checkout in one go, which is what signs the design off.
 | coefficient store | under 2,000 bits | 1,472 bits (L = 14) | doc/plan.rst |
 
 The figures come from the runs recorded in `runs/` on the work tree of commit
-`@COMMIT@`. `runs/signoff.csv` holds each level's recorded sign-off figures.
+`e6d146f`. `runs/signoff.csv` holds each level's recorded sign-off figures.
 
 The RTL was frozen at commit `ee61f49`. Later RTL changes need a reason from a
 report, a review or a failing test.
