@@ -6,23 +6,24 @@ slack is at SS and hold at FF unless noted, and "ideal" means before the clock
 tree. The records of the runs are beside this table. DRC is the count of the
 kit's deck on sign-off runs and the router's own marker count elsewhere.
 
-==========================  =====  ==============  ==============  ========  ============  ========  ===  ===============  ====================
-run                         level  stage reached   WNS (ps)        TNS (ps)  hold (ps)     overflow  DRC  cell area (um2)  record
-==========================  =====  ==============  ==============  ========  ============  ========  ===  ===============  ====================
-sizing, L = 8 to 14         tile   synthesis       met (estimate)  0         n/a           n/a       n/a  2,291 to 2,817   sizing.rst
-L = 14, whole bank north    tile   placement       -25.9           n/a       n/a           n/a       n/a  3,685            tile_placement.rst
-L = 14, active taps free    tile   placement       +11.2           0         n/a           n/a       n/a  3,799            tile_placement.rst
-L = 14, notch rows          tile   placement       +24.3           0         -1.8 (ideal)  n/a       n/a  3,793            tile_placement.rst
-first routed trial          tile   route           +38.9           0         +9.4          0         1    3,851            tile_route_trial.rst
-routed, port buffers        tile   route           +63.1           0         +8.8          0         0    3,845            tile_route_trial.rst
-ECO without wires           tile   sign-off, FAIL  +46.8           0         +9.4          0         0    3,847            tile_signoff.rst
-ECO on extracted wires      tile   sign-off, PASS  +37.6           0         +13.1         0         0    3,870            tile_signoff.rst
-early IR, first grid        top    placement       +122.3          0         +3.7 (ideal)  0         n/a  n/a              top_ir_early.rst
-early IR, VDD across rows   top    placement       +102.8          0         +3.8 (ideal)  0         n/a  n/a              top_ir_early.rst
-top global route            top    route           +126.4          0         +17.9         0         n/a  n/a              top_signoff.rst
-top ECO on extracted wires  top    ECO             +94.4           0         +11.1         0         0    n/a              top_signoff.rst
-top first whole run         top    sign-off, FAIL  +117.2          0         +8.1          0         0    1,833            top_signoff.rst
-top run with record         top    sign-off, FAIL  +117.2          0         +8.1          0         0    1,833            top_signoff.rst
-flat, both levels, func     both   flat timing     +37.5           0         +13.1         n/a       n/a  n/a              top_signoff.rst
-top final whole run         top    sign-off, PASS  +117.2          0         +8.1          0         0    1,833            top_signoff.rst
-==========================  =====  ==============  ==============  ========  ============  ========  ===  ===============  ====================
+==================================  =====  =============================  ==============  ========  ============  ========  ===  ===============  ====================
+run                                 level  stage reached                  WNS (ps)        TNS (ps)  hold (ps)     overflow  DRC  cell area (um2)  record
+==================================  =====  =============================  ==============  ========  ============  ========  ===  ===============  ====================
+sizing, L = 8 to 14                 tile   synthesis                      met (estimate)  0         n/a           n/a       n/a  2,291 to 2,817   sizing.rst
+L = 14, whole bank north            tile   placement                      -25.9           n/a       n/a           n/a       n/a  3,685            tile_placement.rst
+L = 14, active taps free            tile   placement                      +11.2           0         n/a           n/a       n/a  3,799            tile_placement.rst
+L = 14, notch rows                  tile   placement                      +24.3           0         -1.8 (ideal)  n/a       n/a  3,793            tile_placement.rst
+first routed trial                  tile   route                          +38.9           0         +9.4          0         1    3,851            tile_route_trial.rst
+routed, port buffers                tile   route                          +63.1           0         +8.8          0         0    3,845            tile_route_trial.rst
+ECO without wires                   tile   sign-off, FAIL                 +46.8           0         +9.4          0         0    3,847            tile_signoff.rst
+ECO on extracted wires              tile   sign-off, PASS                 +37.6           0         +13.1         0         0    3,870            tile_signoff.rst
+early IR, first grid                top    placement                      +122.3          0         +3.7 (ideal)  0         n/a  n/a              top_ir_early.rst
+early IR, VDD across rows           top    placement                      +102.8          0         +3.8 (ideal)  0         n/a  n/a              top_ir_early.rst
+top global route                    top    route                          +126.4          0         +17.9         0         n/a  n/a              top_signoff.rst
+top ECO on extracted wires          top    ECO                            +94.4           0         +11.1         0         0    n/a              top_signoff.rst
+top first whole run                 top    sign-off, FAIL                 +117.2          0         +8.1          0         0    1,833            top_signoff.rst
+top run with record                 top    sign-off, FAIL                 +117.2          0         +8.1          0         0    1,833            top_signoff.rst
+flat, both levels, func             both   flat timing                    +37.5           0         +13.1         n/a       n/a  n/a              top_signoff.rst
+top final whole run                 top    sign-off, PASS                 +117.2          0         +8.1          0         0    1,833            top_signoff.rst
+make signoff from a clean checkout  both   sign-off, PASS at both levels  +37.6           0         +8.1          0         0    n/a              top_signoff.rst
+==================================  =====  =============================  ==============  ========  ============  ========  ===  ===============  ====================

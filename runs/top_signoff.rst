@@ -126,3 +126,13 @@ check (build/signoff/dem_top, 30 passed):
 
 Its figures equal those of the second run: setup +117.2 ps, hold +8.1 ps,
 113.65 mW, 14,031 placed cells, port skew 42 ps and clock slew 29.2 ps.
+
+From a clean checkout
+---------------------
+
+``make signoff`` on a clean checkout of commit e6d146f rebuilt both levels to
+GDS and ran both whole sign-offs and every check of the project's own in one
+go, in about 35 minutes. Both levels gave ``SIGNOFF PASS`` with their record
+rows compared, every own check passed and caught its bad input, and the
+figures repeated those of the runs above exactly (flat timing func SS
++37.5 ps, IR at 1.25 x peak 0.827%, 1.101% and 1.301%).

@@ -18,16 +18,15 @@ integration notes are in `doc/integration.rst`.
 
 ## Status
 
-Both levels give `SIGNOFF PASS` in their whole sign-off runs, and the
-project's own checks pass on the same build. The design is still **not
-signed off**: those runs were made stage by stage on these sources, and
-`make signoff` has not yet completed from a clean checkout in one go, which is
-what signs the design off.
+The design is **signed off**. `make signoff`, run from a clean checkout of
+commit `e6d146f` in one go, rebuilt both levels to GDS, gave `SIGNOFF PASS` at
+both levels, and every check of the project's own passed, each also failing on
+its bad input as it must.
 
 | level | whole sign-off run | verdict |
 |---|---|---|
-| `dem_tile` | every check, every mode at SS and FF | SIGNOFF PASS (28 passed) |
-| `dem_top` | every check, every mode at SS and FF | SIGNOFF PASS (30 passed) |
+| `dem_tile` | every check, every mode at SS and FF | SIGNOFF PASS (28 passed, record included) |
+| `dem_top` | every check, every mode at SS and FF | SIGNOFF PASS (30 passed, record included) |
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,16 +45,15 @@ what signs the design off.
 | all instances | about 220,000 | about 241,000 placed | |
 | coefficient store | under 2,000 bits | 1,472 bits (L = 14) | doc/plan.rst |
 
-The figures come from the runs recorded in `runs/` on the work tree of commit
-`e6d146f`. `runs/signoff.csv` holds each level's recorded sign-off figures.
+The figures come from that run and from the runs recorded in `runs/`, all on
+the sources of commit `e6d146f`, and the clean run repeated them exactly. `runs/signoff.csv` holds each level's recorded sign-off figures.
 
 The RTL was frozen at commit `ee61f49`. Later RTL changes need a reason from a
 report, a review or a failing test.
 
-What is open is listed in `signoff/pending` and below:
+Departures from the plan and known limits of the checks, also listed in
+`signoff/pending`:
 
-- `make signoff` from a clean checkout, end to end in one go, has not been
-  run. The levels were signed off stage by stage on the same sources.
 - The tile is placed at 57.3% of its L with taps, clock tree, port buffers and
   repair, against the 52% to which its outline is sized. The floorplan check
   takes 52% with a band of 6 points.
@@ -84,7 +82,8 @@ fetched from outside.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the landing checks: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile through global placement with its equivalence proof and floorplan check, the top's synthesis, the early sign-off checks of both levels, the reset and clamp simulations, and the floorplan check on a bad input |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, then flat timing, IR maps, the scan shift simulation and the own checks, each with its bad input |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, then flat timing, IR maps, the scan shift simulations and the own checks, each with its bad input (about 35 minutes on 10 cores) |
+| hand-off views | `make tile` and `make top` write the tile's abstract, GDS, Liberty at SS, TT and FF, netlist, SPEF and SDC, and the top's GDS and netlist under `build/`; `upf/dem_top.upf` is the power intent, `make ir-maps` the IR maps of each rail and `make check-clamps` the clamp simulation |
 | `make tile` | the tile through GDS, abstract and timing views |
 | `make top` | the top through GDS with the tiles merged |
 | `make ir-top` | the early IR run of the placed top |
