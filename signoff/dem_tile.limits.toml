@@ -32,3 +32,10 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.0
+
+# outline frozen with the RTL: the bounding box of the L that holds the placed tile at 52%
+# (about 9,070 um2 at ten taps), within the rounding of rows and sites and the taps' spread
+[[goal]]
+figure = "die_area_um2"
+min = 8700
+max = 9600

@@ -61,3 +61,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 8.0
+
+# outline frozen with the RTL: four tile pitches and the end margins by four bump rows,
+# about 517 x 170 um with the tile above
+[[goal]]
+figure = "die_area_um2"
+max = 90500
