@@ -5,7 +5,7 @@
 // PREADY low and is rechecked in every cycle of its access phase. An access left waiting by
 // the pclk reset takes its read data in the same way, unless the reset cut it.
 module dem_apb_slave #(
-    parameter TAPS = 14
+    parameter TAPS = 10
 ) (
     input  wire        clk,
     input  wire        rst,

@@ -5,7 +5,7 @@
 // sit behind their own clock gate, and the gates also open while rst_n is low so that
 // the synchronous reset reaches those registers.
 module dem_coef_bank #(
-    parameter TAPS = 14
+    parameter TAPS = 10
 ) (
     input  wire                 clk,
     input  wire                 rst_n,

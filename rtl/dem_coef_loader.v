@@ -4,7 +4,7 @@
 // written to the tile. The swap is issued only if the grant is still seen a full synchronizer
 // delay after the last word. Otherwise the load is abandoned and the tile keeps its old bank.
 module dem_coef_loader #(
-    parameter TAPS = 14,
+    parameter TAPS = 10,
     parameter LOAD_SYNC_CYCLES = 3
 ) (
     input  wire                      clk,

@@ -1,6 +1,6 @@
 // Always-on copy of every channel's taps and LFSR seed, written and read over APB.
 module dem_coef_store #(
-    parameter TAPS = 14
+    parameter TAPS = 10
 ) (
     input  wire                          clk,
     input  wire                          rst,

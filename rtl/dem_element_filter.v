@@ -4,7 +4,7 @@
 // h_2 and h_1 + h_2, so that stage C only has to pick two of the four. All taps come from
 // the active bank of this cycle, so a swap changes every tap of one decision at once.
 module dem_element_filter #(
-    parameter TAPS = 14,
+    parameter TAPS = 10,
     parameter WIDTH = 16
 ) (
     input  wire                 clk,

@@ -4,7 +4,7 @@
 // as stages Q (filter sums), C (pair compare) and V (rank and select), each reading the
 // decision register directly, so the cost of every decision uses all previous decisions.
 module dem_tile #(
-    parameter TAPS = 14
+    parameter TAPS = 10
 ) (
     input  wire         sclk,
     input  wire         rst_n,

@@ -53,7 +53,7 @@ module dem_top (
 );
 
     // Must equal the default TAPS of dem_tile, which the top never overrides.
-    localparam TAPS = 14;
+    localparam TAPS = 10;
     localparam STORE_BITS = 8 * (12 * TAPS + 16);
 
     // clocks
