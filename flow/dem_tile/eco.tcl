@@ -16,7 +16,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold 3
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -4,30 +4,15 @@ source flow/dem_tile/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Cell area, with every flop counted as the scan twin that replaces it below
-set area 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_L$} [$master getName] -> drive]} {
-        set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_L]
-    }
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-}
-
-# Outline. The cells fill 52% of the L, which is three quarters of a 3:2 box. An even number
-# of rows and of site pairs keeps the notch corner on the row and site grid.
-set utilization 0.52
-set row_height 0.27
-set site_width 0.054
-set box_area [expr {$area / ($utilization * 0.75)}]
-set rows [expr {2 * int(ceil(sqrt($box_area / 1.5) / (2 * $row_height)))}]
-set height [expr {$rows * $row_height}]
-set sites [expr {2 * int(ceil(1.5 * $height / (2 * $site_width)))}]
-set width [expr {$sites * $site_width}]
+# Outline, frozen with the filter length: 288 rows by 2,160 sites, a 3:2 box whose L (three
+# quarters) holds the final tile's 3,535 um2 of cells at 52%. The top's die, bump columns and
+# power sources are laid out on these sizes.
+set width 116.640
+set height 77.760
 set notch_x [expr {$width / 2}]
 set notch_y [expr {$height / 2}]
-puts [format "outline: cell area %.1f um2, box %.3f x %.3f um, L %.1f um2, notch from (%.3f, 0)" \
-    $area $width $height [expr {0.75 * $width * $height}] $notch_x]
+puts [format "outline: box %.3f x %.3f um, L %.1f um2, notch from (%.3f, 0) to (%.3f, %.3f)" \
+    $width $height [expr {0.75 * $width * $height}] $notch_x $width $notch_y]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 source $platform/openRoad/make_tracks.tcl
 
@@ -56,11 +41,25 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
 }
 set_routing_layers -signal M2-M6 -clock M2-M6
 
+# Thin out the cells at the notch's inner corner. The gcell that holds the corner keeps only
+# part of its horizontal tracks beside the keep-out, and with the rows full up to it one such
+# edge overflowed in global routing. The end caps of the rows that stop at the notch stay
+# outside the boxes, since a fixed cell may not sit under a blockage.
+set row_height [expr {round(0.27 * $dbu)}]
+set end_cap [expr {round(0.216 * $dbu)}]
+set reach [expr {round(3.24 * $dbu)}]
+foreach box [list \
+        [list [expr {$notch_llx - $reach}] [expr {$notch_ury - 4 * $row_height}] [expr {$notch_llx - $end_cap}] [expr {$notch_ury + $row_height}]] \
+        [list [expr {$notch_llx - $reach}] [expr {$notch_ury + $row_height}] [expr {$notch_llx + $reach}] [expr {$notch_ury + 5 * $row_height}]]] {
+    set corner_blockage [odb::dbBlockage_create $block {*}$box]
+    $corner_blockage setMaxDensity 30
+}
+
 # Taps and row ends; the kit's rule is 30 um to a tap at sign-off
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
-source flow/dem_tile/pins.tcl
 source flow/dem_tile/pdn.tcl
+source flow/dem_tile/pins.tcl
 source flow/dem_tile/scan_swap.tcl
 
 report_stage floorplan

@@ -12,5 +12,18 @@ set_io_pin_constraint -region right:[format %.3f $notch_y]-[format %.3f $height]
 set_io_pin_constraint -region top:* \
     -pin_names [port_names {sclk rst_n coef_we coef_addr[*] coef_data[*] coef_swap test_mode scan_en scan_in[*] scan_out[*]}]
 
-# North pins go on M3, between the M5 straps' ends, where a pin on M5 left a spacing fault
-place_pins -hor_layers M4 -ver_layers M3 -corner_avoidance 1.0
+# North pins go on M3, where a pin on M5 left a spacing fault, and clear of the M5 straps,
+# whose via stacks down to the edge rail left a short with a pin placed on one
+set strap_gaps {}
+foreach net {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+            set west [expr {double([$box xMin]) / $dbu - 0.1}]
+            set east [expr {double([$box xMax]) / $dbu + 0.1}]
+            lappend strap_gaps -exclude top:[format %.3f $west]-[format %.3f $east]
+        }
+    }
+}
+if {[llength $strap_gaps] == 0} { error "pins: no M5 straps to keep the north pins clear of" }
+place_pins -hor_layers M4 -ver_layers M3 -corner_avoidance 1.0 {*}$strap_gaps

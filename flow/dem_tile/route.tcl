@@ -13,7 +13,7 @@ global_route -congestion_report_file $build/congestion.rpt
 check_congestion $build/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold 3
 detailed_placement
 check_placement
 global_route -start_incremental

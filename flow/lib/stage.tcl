@@ -71,3 +71,13 @@ proc check_congestion {report} {
     puts "global route: $edges gcell edges over capacity"
     if {$edges > 0} { error "global route overflows on $edges gcell edges ($report)" }
 }
+
+# Hold repair to a margin over the 8 ps of hold uncertainty that sign-off applies. The margin
+# goes into the uncertainty and repair aims just under zero: with a positive -hold_margin the
+# router's repair also pads every endpoint that meets hold narrowly, hundreds of scan hops.
+proc repair_hold {margin} {
+    set clocks [get_clocks -filter "is_generated == 0"]
+    set_clock_uncertainty -hold [expr {8 + $margin}] $clocks
+    repair_timing -hold -hold_margin -0.001
+    set_clock_uncertainty -hold 8 $clocks
+}
