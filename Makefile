@@ -9,8 +9,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place-tile
 .PHONY: FORCE synth-tile synth-top floorplan-tile place-global-tile place-tile abstract-tile \
-        picture-tile cts-tile route-tile eco-tile gds-tile views-tile tile scan-shift-tile scan-shift-tile-bad ci-flow equiv-tile \
-        check-floorplan check-floorplan-bad
+        picture-tile cts-tile route-tile eco-tile gds-tile views-tile tile scan-shift-tile scan-shift-tile-bad ci-flow equiv-tile
 
 TILE := $(BUILD)/dem_tile
 TOP := $(BUILD)/dem_top
@@ -174,21 +173,11 @@ scan-shift-tile-bad: $(TILE)/final.odb scripts/scan_shift.py scripts/scan_shift_
 	@grep -q 'SCAN SHIFT FAIL' $(TILE)/scan_shift_cut.log
 	@echo "scan shift caught a cut chain:"; cat $(TILE)/scan_shift_cut.log
 
-# Floorplan and scan targets of the placed tile
-check-floorplan: $(TILE)/placed.odb
-	python3 scripts/check_floorplan.py $(TILE)/placed.def
+include scripts/floorplan.mk
 
-# The check must catch a cell and a pin that break the floorplan
-check-floorplan-bad:
-	@mkdir -p $(TILE)
-	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def > $(TILE)/check_floorplan_bad.log 2>&1; then \
-	    cat $(TILE)/check_floorplan_bad.log; echo "check_floorplan passed a bad floorplan"; exit 1; fi
-	@grep -q 'in the notch' $(TILE)/check_floorplan_bad.log && grep -q 'wrong edge' $(TILE)/check_floorplan_bad.log
-	@echo "check_floorplan caught tests/cases/floorplan_bad.def:"; grep FAIL $(TILE)/check_floorplan_bad.log
-
-# CI: the tile through global placement, proved equal to its RTL, and held to its floorplan
-ci-flow: $(TILE)/place_global.odb $(TILE)/equiv.pass
-	python3 scripts/check_floorplan.py $(TILE)/place_global.def
+# CI: the tile through global placement and scan stitching, proved equal to its RTL, and held to
+# its floorplan
+ci-flow: $(TILE)/place_global.odb $(TILE)/equiv.pass check-floorplan-place
 
 # The top's floorplan and placement
 -include flow/dem_top/dem_top.mk

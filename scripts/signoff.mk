@@ -15,7 +15,7 @@ signoff-top: signoff-tile top
 	signoff run signoff/dem_top.toml -j $(SIGNOFF_JOBS)
 
 own-checks: signoff-top
-	$(MAKE) flat-timing flat-timing-bad ir-maps ir-maps-bad scan-shift-top-xprop scan-shift-top-bad scan-shift-tile scan-shift-tile-bad check-floorplan check-floorplan-bad \
+	$(MAKE) flat-timing flat-timing-bad ir-maps ir-maps-bad scan-shift-top-xprop scan-shift-top-bad scan-shift-tile scan-shift-tile-bad check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad \
 	    check-slvt check-xprop check-clamps check-own-bad
 
 # Flat timing reads both levels' netlists and parasitics as the sign-off runs wrote them

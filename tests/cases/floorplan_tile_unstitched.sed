@@ -1,0 +1,2 @@
+# Every scan input cut off its chain
+s/ ( [^ ]* SI )//g
