@@ -83,16 +83,34 @@ module dem_top_xprop_tb;
 
     // With sclk stopped the DAC registers cannot clear, so the closed clamps are read at the
     // clamp outputs, the one place inside the top that this bench looks at.
-    wire [26:0] clamp_out [8];
+`ifdef DEM_NETLIST
+    // The layout netlist is flat. The generated probes name its clamp gates and every flop, and
+    // the top's own scan chains end in flops that hold nothing before their clock runs.
+    dem_top_dac_clamps u_clamps ();
+    dem_top_flops u_flops ();
+    localparam logic [17:0] RESET_SCAN_OUT = 18'h0ffff;
 
-    assign clamp_out[0] = {dut.u_clamp0.lsb, dut.u_clamp0.element_en};
-    assign clamp_out[1] = {dut.u_clamp1.lsb, dut.u_clamp1.element_en};
-    assign clamp_out[2] = {dut.u_clamp2.lsb, dut.u_clamp2.element_en};
-    assign clamp_out[3] = {dut.u_clamp3.lsb, dut.u_clamp3.element_en};
-    assign clamp_out[4] = {dut.u_clamp4.lsb, dut.u_clamp4.element_en};
-    assign clamp_out[5] = {dut.u_clamp5.lsb, dut.u_clamp5.element_en};
-    assign clamp_out[6] = {dut.u_clamp6.lsb, dut.u_clamp6.element_en};
-    assign clamp_out[7] = {dut.u_clamp7.lsb, dut.u_clamp7.element_en};
+    function automatic logic [26:0] clamp_out(input int c);
+        clamp_out = 27'h0;
+        for (int i = 0; i < 27; i++)
+            clamp_out[i] = u_clamps.state[27 * c + i];
+    endfunction
+`else
+    localparam logic [17:0] RESET_SCAN_OUT = 18'h3ffff;
+
+    function automatic logic [26:0] clamp_out(input int c);
+        case (c)
+            0: return {dut.u_clamp0.lsb, dut.u_clamp0.element_en};
+            1: return {dut.u_clamp1.lsb, dut.u_clamp1.element_en};
+            2: return {dut.u_clamp2.lsb, dut.u_clamp2.element_en};
+            3: return {dut.u_clamp3.lsb, dut.u_clamp3.element_en};
+            4: return {dut.u_clamp4.lsb, dut.u_clamp4.element_en};
+            5: return {dut.u_clamp5.lsb, dut.u_clamp5.element_en};
+            6: return {dut.u_clamp6.lsb, dut.u_clamp6.element_en};
+            default: return {dut.u_clamp7.lsb, dut.u_clamp7.element_en};
+        endcase
+    endfunction
+`endif
 
     // clocks
     bit sclk_run = 0;
@@ -150,6 +168,10 @@ module dem_top_xprop_tb;
             expect_known($sformatf("dac_en_ch%0d", c), dac_en[c]);
             expect_known($sformatf("dac_lsb_ch%0d", c), dac_lsb[c]);
         end
+`ifdef DEM_NETLIST
+        if (u_flops.unknown() != 0)
+            fail($sformatf("%0d flops unknown, %s first", u_flops.unknown(), u_flops.first_unknown()));
+`endif
     endtask
 
     bit watching = 0;
@@ -231,11 +253,11 @@ module dem_top_xprop_tb;
 
         expect_value("pmic_dem_en", pmic_dem_en, 0);
         expect_value("pready", pready, 0);
-        expect_value("scan_out", scan_out, 0);
+        expect_value("scan_out", scan_out & RESET_SCAN_OUT, 0);
         if (!$isunknown(pmic_dem_good))
             fail("pmic_dem_good already driven");
         for (int c = 0; c < 8; c++)
-            expect_value($sformatf("clamp outputs of channel %0d", c), clamp_out[c], 0);
+            expect_value($sformatf("clamp outputs of channel %0d", c), clamp_out(c), 0);
 
         // Tiles and DAC registers have seen no clock yet. Unknown tile outputs show that the
         // clamp check above was made against real unknowns.
