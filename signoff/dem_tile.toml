@@ -38,8 +38,21 @@ input_ns = [0.0, 0.65]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
-name = ["rst_n", "coef_we", "coef_addr", "coef_data", "coef_swap", "test_mode", "scan_en"]
+name = ["rst_n", "coef_we", "coef_addr", "coef_data", "coef_swap", "test_mode"]
 input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+
+# scan_en shares the scan inputs' budget in shift, where it is timed through the top's tree
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]

@@ -4,9 +4,9 @@ create_clock -name tclk -period 10000 [get_ports tclk]
 set sample_clock tclk
 set apb_clock tclk
 
-# Scan shift: dem_clock_mux gives tclk to both domains and every flop takes its scan input
+# Test mode: dem_clock_mux gives tclk to both domains. scan_en is left free, so that the shift
+# and the capture cycles are both timed, with the scan_en tree to every flop.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # The tester holds VDD_DEM up while it shifts, since the tile chains need it, so the raw
 # pmic_dem_good that opens the scan-out clamps stays high.
