@@ -21,7 +21,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock stage: $shift_hold_cells shift hold buffers held"
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement
 

@@ -39,10 +39,11 @@ puts "clock cells held: $held"
 
 # Shift hold. The D paths between the two domains and from the ports meet on one clock here, so
 # their hold is repaired under the shift constraints, counted from the tree's mean arrival. The
-# margin is twice the functional one, since the functional repair that follows spends some of it.
+# clock stage holds these buffers as placed, so the functional margin serves. At twice that
+# margin, repair put a buffer on nearly every scan hop of the top (2,176 against 461).
 set ::clock_tree_built 1
 read_sdc $sdc
-repair_timing -hold -hold_margin 20
+repair_hold 10
 detailed_placement
 check_placement
 report_stage cts_tree

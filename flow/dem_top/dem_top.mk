@@ -4,7 +4,9 @@
 # prerequisite uses is set here.
 TOP_BUILD := $(BUILD)/dem_top
 TOP_TILE_LEF := $(BUILD)/dem_tile/dem_tile.lef
-TOP_TILE_VIEWS := $(wildcard $(BUILD)/dem_tile/dem_tile_SS.lib $(BUILD)/dem_tile/dem_tile_FF.lib)
+# The tile's views are named, not found, so that a clean build orders the top after them and a
+# later make sees the same stamp inputs
+TOP_TILE_VIEWS := $(BUILD)/dem_tile/dem_tile_SS.lib $(BUILD)/dem_tile/dem_tile_FF.lib
 TOP_ENV = FLOW_BUILD=$(TOP_BUILD) TILE_LEF=$(TOP_TILE_LEF) TILE_VIEWS=$(BUILD)/dem_tile
 TOP_SETUP := flow/dem_top/setup.tcl $(wildcard flow/lib/*.tcl) $(wildcard tools/hooks/*.tcl) \
     $(wildcard constraints/dem_top/*.sdc) $(TOP_TILE_LEF) $(TOP_TILE_VIEWS)

@@ -41,7 +41,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement
 global_route -end_incremental

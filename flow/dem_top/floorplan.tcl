@@ -67,6 +67,24 @@ set spine_top [expr {double([[[$block findInst u_tile4] getBBox] yMin]) / $dbu}]
 set spine_height [expr {$spine_top - $spine_bottom}]
 set notch_x [expr {$tile_width / 2}]
 
+# Notches: the DAC channel's clock buffer goes in each. The tiles block their whole box on M1 to
+# M6, so the top blocks M7 over each notch as well, ahead of the grid, whose tile straps on M7
+# then stop at the notch's edge. M8 and M9 carry the mesh across.
+set notches {}
+for {set c 0} {$c < 4} {incr c} {
+    set west [expr {$tile_x($c) + $notch_x}]
+    set east [expr {$tile_x($c) + $tile_width}]
+    lappend notches [list $west 0 $east [expr {$tile_height / 2}]]
+    lappend notches [list $west [expr {$spine_top + $tile_height / 2}] $east [expr {$spine_top + $tile_height}]]
+}
+foreach notch $notches {
+    set box [lmap v $notch { expr {round($v * $dbu)} }]
+    odb::dbBlockage_create $block {*}$box
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
+    }
+}
+
 # Rows, taps and end caps
 cut_rows -halo_width_x 0 -halo_width_y 0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L

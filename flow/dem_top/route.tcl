@@ -83,7 +83,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement
 global_route -end_incremental
