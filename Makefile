@@ -199,3 +199,4 @@ include scripts/power_off.mk
 
 # Scan shift through the top chains
 -include scripts/scan_top.mk
+include scripts/views.mk

@@ -1,0 +1,8 @@
+# Constraints of one mode as the timer reads them on the final top, with sourced files resolved
+# and the port budgets on the built trees
+
+set start final
+set sdc constraints/dem_top/$::env(FLOW_MODE).sdc
+set ::clock_tree_built 1
+source flow/dem_top/setup.tcl
+write_sdc $::env(VIEW_DIR)/dem_top_$::env(FLOW_MODE).sdc
