@@ -5,7 +5,7 @@
 // is kept beside the vector history. The decision registered at edge e takes the bank and the
 // LFSR state held after edge e-3.
 module dem_tile_model #(
-    parameter TAPS = 14
+    parameter TAPS = 10
 ) (
     input  logic        sclk,
     input  logic        rst_n,

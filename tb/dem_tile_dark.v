@@ -1,7 +1,7 @@
 // Stand-in for dem_tile with VDD_DEM switched off, for the clamp simulation only: every output
 // is unknown.
 module dem_tile #(
-    parameter TAPS = 14
+    parameter TAPS = 10
 ) (
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire        sclk,

@@ -4,7 +4,7 @@ module dem_tile_tb;
     timeunit 1ns;
     timeprecision 1ps;
 
-    localparam int TAPS = 14;
+    localparam int TAPS = 10;
     localparam int ELEMENTS = 15;
     localparam int LATENCY = 4;
     localparam int WATCHDOG_CYCLES = 20000;
@@ -319,39 +319,26 @@ module dem_tile_tb;
     endtask
 
     // Notch taps
-    // The taps are the first TAPS terms of the impulse response of 1/A(z), where A(z) has its
-    // zeros on the unit circle at the four carriers. Picking the lowest such cost keeps the usage
-    // error close to A(z) times a bounded sequence, so it is notched at the carriers (shallowly,
-    // because the response is cut at TAPS terms). One zero at DC would give the usual all-ones taps.
+    // Each carrier adds a cosine of its own frequency, h_j = sum over the carriers of
+    // cos(2 pi f j), scaled so that the largest tap is 2047. The cost filter then has a high gain
+    // near every carrier, and taking the lowest cost keeps the usage error low there. The first
+    // TAPS terms of 1/A(z), with A's zeros at the carriers, miss two of the carriers at L = 10.
     task automatic notch_bank();
-        real poly [9];
-        real next [9];
-        real response [TAPS + 1];
+        real total [TAPS];
         real largest;
-        poly = '{1.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
-        for (int c = 0; c < 4; c++) begin
-            for (int j = 0; j < 9; j++) begin
-                next[j] = poly[j];
-                if (j >= 1) next[j] -= 2.0 * $cos(2.0 * PI * carrier_frequency[c]) * poly[j - 1];
-                if (j >= 2) next[j] += poly[j - 2];
-            end
-            poly = next;
-        end
-
-        response[0] = 1.0;
         largest = 0.0;
-        for (int n = 1; n <= TAPS; n++) begin
-            response[n] = 0.0;
-            for (int m = 1; m <= 8 && m <= n; m++) begin
-                response[n] -= poly[m] * response[n - m];
+        for (int j = 0; j < TAPS; j++) begin
+            total[j] = 0.0;
+            for (int c = 0; c < 4; c++) begin
+                total[j] += $cos(2.0 * PI * carrier_frequency[c] * real'(j + 1));
             end
-            if (response[n] > largest) largest = response[n];
-            if (-response[n] > largest) largest = -response[n];
+            if (total[j] > largest) largest = total[j];
+            if (-total[j] > largest) largest = -total[j];
         end
 
         for (int j = 0; j < TAPS; j++) begin
             real scaled;
-            scaled = response[j + 1] * 2047.0 / largest;
+            scaled = total[j] * 2047.0 / largest;
             bank[j] = 12'($rtoi(scaled >= 0.0 ? scaled + 0.5 : scaled - 0.5));
         end
     endtask
@@ -359,7 +346,13 @@ module dem_tile_tb;
     // Runs
 
     task automatic run_workload();
+        string taps_text;
         notch_bank();
+        taps_text = "";
+        for (int j = 0; j < TAPS; j++) begin
+            taps_text = {taps_text, $sformatf(" %0d", $signed(bank[j]))};
+        end
+        $display("notch taps:%s", taps_text);
         traffic = TRAFFIC_CARRIERS;
         load_bank(16'h5A3C);
         swap();

@@ -3,9 +3,9 @@
 // Self-checking testbench of dem_top against eight tile models
 module dem_top_tb;
 
-    // Models are built for the longest legal filter, and the taps beyond the tiles' own
-    // length stay zero, which leaves the function unchanged.
-    localparam int MAX_TAPS = 14;
+    // Filter length of the tiles. The bench also reads it from the register map and fails
+    // the run when the two differ, because the models and the store copy hold this many taps.
+    localparam int MAX_TAPS = 10;
     localparam int CHANNELS = 8;
     localparam int LOG = 256;
     localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
@@ -295,33 +295,28 @@ module dem_top_tb;
         return 16'($rtoi(x >= 0.0 ? x + 0.5 : x - 0.5));
     endfunction
 
+    // Tap j of a band is the sum over its carriers of cos(2 pi f j), scaled so that the largest of
+    // the bank's taps is 2047, the same rule as the tile bench's notch bank.
     function automatic logic [11:0] notch_tap(input int band, input int tap);
-        real polynomial [9];
-        real scale = 0.0;
-        real value;
-        polynomial[0] = 1.0;
-        for (int i = 1; i < 9; i++) begin
-            polynomial[i] = 0.0;
-        end
-        for (int m = 0; m < 4 + zero; m++) begin
-            real c2 = -2.0 * $cos(2.0 * PI * carrier_frequency[band][m]);
-            for (int i = 8; i >= 2; i--) begin
-                polynomial[i] = polynomial[i] + c2 * polynomial[i - 1] + polynomial[i - 2];
+        real total;
+        real largest = 0.0;
+        real value = 0.0;
+        for (int j = 1; j <= taps; j++) begin
+            total = 0.0;
+            for (int m = 0; m < 4 + zero; m++) begin
+                total += $cos(2.0 * PI * carrier_frequency[band][m] * real'(j));
             end
-            polynomial[1] = polynomial[1] + c2 * polynomial[0];
-        end
-        for (int i = 1; i < 9; i++) begin
-            if (polynomial[i] > scale) begin
-                scale = polynomial[i];
+            if (total > largest) begin
+                largest = total;
             end
-            if (-polynomial[i] > scale) begin
-                scale = -polynomial[i];
+            if (-total > largest) begin
+                largest = -total;
+            end
+            if (j == tap) begin
+                value = total;
             end
         end
-        if (tap < 1 || tap > 8) begin
-            return 12'h0;
-        end
-        value = -2000.0 * polynomial[tap] / scale;
+        value = value * 2047.0 / largest;
         return 12'($rtoi(value >= 0.0 ? value + 0.5 : value - 0.5));
     endfunction
 
@@ -1003,9 +998,12 @@ module dem_top_tb;
     endtask
 
     task automatic program_notch_bank(input int channel, input int band);
+        string taps_text = "";
         for (int a = 0; a < taps; a++) begin
             store_write(channel, a, {4'h0, notch_tap(band, a + 1)});
+            taps_text = {taps_text, $sformatf(" %0d", $signed(notch_tap(band, a + 1)))};
         end
+        note($sformatf("ch%0d notch taps of band %0d:%s", channel, band, taps_text));
         store_write(channel, 15, 16'h1000 + 16'(channel * 'h1357) + 16'(band * 'h0a0b));
     endtask
 
@@ -1037,6 +1035,9 @@ module dem_top_tb;
             if (error === 1'b1) begin
                 taps = a;
                 note($sformatf("filter length %0d", taps));
+                if (taps != MAX_TAPS) begin
+                    fail($sformatf("filter length %0d, the bench is built for %0d", taps, MAX_TAPS));
+                end
                 return;
             end
         end
