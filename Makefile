@@ -3,6 +3,8 @@
 
 include tools/tools.mk
 include scripts/own_checks.mk
+include scripts/notch.mk
+include tests/mutants/mutants.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

@@ -41,7 +41,11 @@ step top_early signoff run signoff/dem_top.toml --early build/dem_top/synth.v --
 step xprop make check-xprop
 step clamps make check-clamps
 
-# the floorplan check must catch a bad floorplan
+# notches of the benches' coefficients, and a set made for other carriers
+step notch make check-notch
+step notch_bad_input make check-notch-bad
+
+# the floorplan check must catch each bad floorplan
 step floorplan_bad_input make check-floorplan-bad
 
 echo
