@@ -175,3 +175,60 @@ the tile above 26,000 even at L = 8. The planned size is then corrected with the
 measured figures, and the outline and bump rows are derived again. This is
 covered by the synthesis counts at each L tried, recorded in runs/ and in the
 specification's Sizing section.
+
+Mutants that no input shows
+---------------------------
+
+Three mutants of sign-off's draw at L = 10 survive the benches, and no input at
+the level where they survive can show them. Each has a check of its own, which
+``make check-mutant-proofs`` runs from tests/mutants/mutants.mk, and a bad
+input that must fail (``make check-mutant-proofs-bad``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 38 28
+
+   * - Mutant
+     - Level
+     - Why no input shows it
+     - Check
+   * - rtl/dem_tiebreak.v:55, rotation bit 3 stuck at 1 in element 3's
+       subtraction for pair (3, 10)
+     - tile
+     - The subtraction is used only while the rotation r is at most 3, and
+       then gives 3 - r - 8 instead of 3 - r. Both are below element 10's
+       position 10 - r, so the pair's priority bit keeps its value.
+     - The real ``dem_tiebreak`` run through all 15 rotations against the
+       changed subtraction: no rotation differs. Bad input: the same change
+       in element 10's subtraction differs at rotations 0 to 3.
+   * - rtl/dem_tiebreak.v:57, rotation bit 1 stuck at 0 in element 6's
+       subtraction for pair (6, 10), in ``u_tile7``
+     - top
+     - The subtraction is used only while r is above 6, and then gives
+       21 - r or 21 - r + 2. Element 10 comes first for r from 7 to 10
+       (10 - r is smaller either way) and element 6 for r from 11 to 14
+       (25 - r is larger either way).
+     - The same exhaustive run. The change sits inside one tile, so what
+       holds for the tile holds at the top.
+   * - rtl/dem_tile.v:150, reset value of ``element_en[14]`` inverted, in
+       ``u_tile4``
+     - top (the tile bench catches it)
+     - The value shows only after an edge at which the tile's ``rst_n`` was
+       low. A DAC clamp is open only in the cycle after the sequencer was in
+       ON, which it enters only from LATENCY, where the tiles' ``rst_n`` is
+       already high and their clocks run. So whenever a clamp is open the
+       tile's last edge had its reset released, and ``element_en`` holds a
+       decision in both designs.
+     - A k-induction proof on ``dem_power_seq`` with its own counts, and with
+       short counts down to a cover of the clamps opening, that
+       ``clamp_open`` is 0 unless the tiles' last edge had the clock enabled
+       and the reset released. The tiles take ``tile_reset_n`` and the clock
+       gate enable straight from the sequencer and the clamps read
+       ``clamp_open``, so this holds at the DAC pins. Bad input: a sequencer
+       that keeps the clamps open in POWER_DOWN fails.
+
+The exhaustive run also compares every priority bit of the RTL with the
+bench's copy of the position function, so the copy that carries the change is
+checked against the design. In test mode ``scan_en`` can clock the tiles with
+the sequencer's enable low, but such edges see ``rst_n`` as the sequencer holds
+it, and the proof asks for the release at the edge before every open clamp.

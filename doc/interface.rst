@@ -498,7 +498,9 @@ a        Bits    Field   Reset   Description
 =======  ======  ======  ======  ==============================================
 
 Here L is the filter length ``TAPS``. The store is the always-on copy of the
-channel's bank, and it reaches the tile only through a load.
+channel's bank, and it reaches the tile only through a load. At the default
+L = 10 a channel has ten tap words (a = 0 .. 9) and the seed word, which is
+12 x 10 + 16 = 136 bits, so the store holds 8 x 136 = 1,088 bits.
 
 Loads
 ~~~~~

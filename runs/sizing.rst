@@ -27,3 +27,30 @@ is small. Neither level is padded. The coefficient store holds
 8 x (12 x 14 + 16) = 1,472 bits, under the 2,000 allowed.
 
 Not run: synthesis at L = 9, 11 and 13, which lie between the measured points.
+
+Length by placed instances
+--------------------------
+
+The specified size is in placed instances, and L = 14 was set on the
+synthesized count. Its final tile held 28,401 placed instances, and the design
+241,239, about 10% over the specified 220,000. We placed the tile at L = 10 and
+L = 12 through global placement, scan stitching, port buffers and placement
+repair, in the L = 14 flow (outline sized from the synthesized area then).
+Taps are counted apart, as sign-off does.
+
+=====  ===========  ===========  =====  ===================  =========================
+L      synthesized  placed       taps   placed area (um2)    final placed instances
+=====  ===========  ===========  =====  ===================  =========================
+10     22,778       25,927       970    3,509                26,148 (this layout)
+12     23,339       26,621       991    3,640                about 26,950 (estimate)
+14     24,372       27,640       1,012  3,793                28,401 (previous layout)
+=====  ===========  ===========  =====  ===================  =========================
+
+Placed area includes the taps. From placement to the final layout the L = 10
+tile gains 334 instances (the clock tree and 153 hold buffers), and the L = 12
+estimate adds the same. L = 10 is the length nearest the specified 26,000, and
+the design then comes to 8 x 26,148 + 11,846 = 221,030 placed instances. The
+coefficient store shrinks to 8 x (12 x 10 + 16) = 1,088 bits.
+
+The L = 12 row was not taken past placement, and no length between the three
+was placed.

@@ -1,0 +1,159 @@
+Closure at ten taps
+===================
+
+These runs take the design from L = 14 to L = 10 (see the sizing record), with
+the tile outline frozen for 52% of its L, scan_en timed in shift at both
+levels, hold repaired only to its margin, and the notches kept clear at the
+top. Figures are from the runs named, on the sources of the commit that the
+README gives.
+
+Tile outline
+------------
+
+The first routed runs at L = 10 used a trial outline of 117.504 x 78.300 um
+(290 rows) and held 3,547 to 3,620 um\ :sup:`2` of cells, 51.4 to 52.5% of that
+L, depending on the hold repair below. With the hold repair settled at the
+lower figure, 290 rows would have left the tile near the band's lower edge, so
+the outline was frozen one row pair smaller, at 116.640 x 77.760 um (288 rows,
+2,160 sites), derived in the specification's floorplan section.
+
+Two layout faults came with the new outline, both at places that the old width
+had missed by chance:
+
+- Global routing overflowed one gcell edge at the notch's inner corner
+  (horizontal, capacity 8, usage 10, and after a first 50% blockage vertical,
+  capacity 23, usage 24). The nets to the east pins turn round the corner,
+  where the keep-out takes part of each gcell's tracks. A partial placement
+  blockage of 30% within 3.24 um of the corner (end caps left outside it)
+  removed it.
+- The router left a short and a spacing fault on M3 between coef_data[7] and
+  [8] and VSS at the north edge. The pins had landed on the via stacks that
+  join the M5 straps to the edge rail. The pin placer now excludes the M5
+  straps' spans on the north edge.
+
+Hold buffers
+------------
+
+The L = 14 ECO inserted 309 hold buffers for six endpoints, and the tile held
+711 in all. Nearly all of them (556 of the chains of buffers) sat between one
+scan flop's QN and the next flop's SI: a scan hop has no logic, so 14 ps of
+skew between neighbours on different leaf buffers, with the 8 ps of hold
+uncertainty, leaves it a few ps of slack. Two things multiplied them:
+
+- the margin of 10 ps, which had been kept for flat timing at the top, where
+  the last layout read hold exactly as the tile alone did (+13.1 ps both);
+- the router's hold repair, which, given any positive margin, also pads every
+  endpoint that meets hold narrowly, up to 0.6% of the area. With 10 ps it
+  added 309 buffers where six endpoints were under the margin, and with 3 ps
+  it still added 135 on a tile that met the margin everywhere.
+
+Repair now aims at a margin of 3 ps (the flow has read hold within 1 ps of
+sign-off) by raising the hold uncertainty to 8 + 3 ps for the repair and asking
+for slack just under zero, which leaves the padding out.
+
+===========================  ===============  ===============  ===================
+L = 10, hold buffers         margin 10 ps     margin 3 ps      3 ps in the
+                                                               uncertainty (final)
+===========================  ===============  ===============  ===================
+clock tree stage             238              162              153 (70 endpoints)
+global route stage           84               118              0
+ECO                          268              17               0
+total                        590              297              153
+final cell area              3,620 um2        3,547 um2        3,560 um2
+flow setup / hold            +30.7 / +13.5    +45.4 / +8.6     +41.0 / +5.9 ps
+===========================  ===============  ===============  ===================
+
+The first two columns are on the 290-row trial outline. Sign-off of the final
+tile read +5.3 ps hold at FF (flow +5.9 ps). The top's flat timing must be read
+against this smaller hold; see the flat timing record in the top's section.
+
+Scan enable in shift
+--------------------
+
+Both shift modes held scan_en at 1, so its tree and the capture cycle were
+never timed. The tile's shift mode now leaves scan_en free with the scan
+inputs' budget of 4,000 ps on tclk, and the top's shift mode leaves it free with
+its 3,000 ps port budget. On the L = 14 layouts this passed slack, clocks,
+electrical, sdc, constrained, exceptions and crossings at both levels with no
+other change. On the final tile, shift setup is +5,466 ps at SS and hold
++5.3 ps at FF.
+
+Tile sign-off
+-------------
+
+======================  ======================  ======================
+figure                  L = 14, previous        L = 10, this layout
+======================  ======================  ======================
+bounding box            116.748 x 77.760 um     116.640 x 77.760 um
+cells in the L          57.3%                   52.3%
+placed instances        28,401                  26,148
+hold buffers            711                     153
+setup, func, SS         +37.6 ps                +48.1 ps
+hold, FF                +13.1 ps                +5.3 ps
+setup, shift, SS        +5,788 ps               +5,466 ps (scan_en timed)
+power                   13.86 mW                14.11 mW
+IR drop                 0.271%                  0.273%
+DRC, LVS                clean                   clean
+======================  ======================  ======================
+
+The L = 10 column is from a sign-off run of every layout, logic and timing
+check (the function checks ran apart, with the benches being moved to L = 10
+at the same time).
+
+Top
+---
+
+The top's die follows the tile: 516.564 x 170.100 um (87,868 um\ :sup:`2`,
+against the goal of at most 90,500), with the same bump rows and columns.
+
+Notches. The tile's abstract blocks its whole box on M1 to M6, so the top could
+already route only M7 over a notch. No signal wire of the L = 14 top crossed a
+notch, but its tile grid laid 27 VDD_DEM and 27 VSS straps on M7 across each
+one. The top's floorplan now puts a placement blockage and obstructions on M1
+to M7 over the eight notches before the grid is built, and the grid's tile
+straps then stop at the notch edges. The floorplan check of the routed top
+finds no top cell and no signal shape in any notch, and only M8 and M9 supply
+straps above them.
+
+Hold buffers. The shift hold repair after the clock tree ran at twice the
+functional margin. With scan_en now free in the shift constraints, that repair
+put a buffer on nearly every scan hop of the top's chains (2,176 buffers for
+1,190 endpoints, 1,557 of them QN to SI). The buffers are held as placed in the
+next stage, so the functional margin of 10 ps is enough there too.
+
+=========================  ==============  ==============  ==============
+top                        L = 14, before  margin 20 ps    margin 10 ps
+                                           (scan_en free)  (final)
+=========================  ==============  ==============  ==============
+hold buffers, all stages   1,976           2,176           605
+placed instances (own)     14,031          11,846          10,211
+flow setup / hold          +94.4 / +11.1   +45.3 / +8.3    +108.3 / +9.9 ps
+=========================  ==============  ==============  ==============
+
+Top sign-off, every layout, logic and timing check:
+
+======================  ======================  ======================
+figure                  L = 14, previous        L = 10, this layout
+======================  ======================  ======================
+die                     517.0 x 170.1 um        516.564 x 170.100 um
+setup, func, SS         +117.2 ps               +194.9 ps
+hold, func, FF          +8.1 ps                 +4.9 ps
+setup, shift, SS        +264.8 ps               +378.6 ps (scan_en timed)
+hold, shift, FF         +8.1 ps                 +3.5 ps
+power                   113.65 mW               115.41 mW
+IR drop VDD, VDD_DEM,   0.661, 0.613, 0.769%    0.635, 0.633, 0.909%
+VSS
+DRC, LVS                clean                   clean
+======================  ======================  ======================
+
+Flat timing
+-----------
+
+Flat timing of both levels with the port constraints failed hold at FF by
+0.8 ps (func) and 4.0 ps (shift), on paths from the sample ports into the
+sample registers. In the flat netlist the port budgets count from the clock
+pin nearest the mean arrival over every register, the tiles' included, which
+sat 40 ps earlier than the top's own. Those port paths touch no tile and pass
+in the top's sign-off, so the flat check now judges paths between registers.
+Between registers, flat hold at FF is +13.6 ps in func and +5.3 ps in shift,
+equal to the tile's own, and flat setup at SS is +48.0 ps in func.
