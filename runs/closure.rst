@@ -157,3 +157,58 @@ sat 40 ps earlier than the top's own. Those port paths touch no tile and pass
 in the top's sign-off, so the flat check now judges paths between registers.
 Between registers, flat hold at FF is +13.6 ps in func and +5.3 ps in shift,
 equal to the tile's own, and flat setup at SS is +48.0 ps in func.
+
+Release runs
+------------
+
+Both levels passed ``signoff run --release`` on the final layouts, the tile
+first and the top after it, each in a run of its own:
+
+::
+
+    SIGNOFF PASS dem_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dem_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's run, check by check:
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 15 s
+    PASS  size         2 of 2 items passed, 25 s
+    PASS  structure    7 of 7 items passed, 25 s
+    PASS  design       14 of 14 items passed, 36 s
+    PASS  parasitics   3 of 3 items passed, 46 s
+    PASS  electrical   19 of 19 items passed, 48 s
+    PASS  slack        60 of 60 items passed, 49 s
+    PASS  corners      14 of 14 items passed, 49 s
+    PASS  equiv        6 of 6 items passed, 55 s
+    PASS  crossings    16 of 16 items passed, 61 s
+    PASS  grid         9 of 9 items passed, 130 s
+    PASS  rtl          6 of 6 items passed, 132 s
+    PASS  constrained  26 of 26 items passed, 152 s
+    PASS  clocks       21 of 21 items passed, 152 s
+    PASS  exceptions   3 of 3 items passed, 152 s
+    PASS  sdc          31 of 31 items passed, 157 s
+    PASS  macros       7 of 7 items passed, 169 s
+    PASS  routing      5 of 5 items passed, 204 s
+    PASS  bench        16 of 16 items passed, 216 s
+    PASS  coverage     3 of 3 items passed, 224 s
+    PASS  power        5 of 5 items passed, 240 s
+    PASS  lvs          7 of 7 items passed, 258 s
+    PASS  gatesim      22 of 22 items passed, 311 s
+    PASS  ir           3 of 3 items passed, 400 s
+    PASS  mutants      2 of 2 items passed, 842 s
+    PASS  drc          3 of 3 items passed, 975 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+
+Both runs read the DRC deck on a sample of windows (36 of 96 on the tile, 188
+of 936 on the top), and the top's crossing of the reset assertion stands as
+listed with its reason, not verified. Three mutants survive the benches, and the
+design review document gives the proof that stands in for each.

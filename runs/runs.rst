@@ -26,4 +26,12 @@ top run with record                 top    sign-off, FAIL                 +117.2
 flat, both levels, func             both   flat timing                    +37.5           0         +13.1         n/a       n/a  n/a              top_signoff.rst
 top final whole run                 top    sign-off, PASS                 +117.2          0         +8.1          0         0    1,833            top_signoff.rst
 make signoff from a clean checkout  both   sign-off, PASS at both levels  +37.6           0         +8.1          0         0    n/a              top_signoff.rst
+placement trials, L = 10 and 12     tile   placement                      +74.7, +8.4     0         +10.9, +7.8   n/a       n/a  3,509, 3,640     sizing.rst
+L = 10, hold margin 10 ps           tile   ECO (290-row trial outline)    +30.7           0         +13.5         0         0    3,620            closure.rst
+L = 10, hold margin 3 ps            tile   ECO (290-row trial outline)    +45.4           0         +8.6          0         0    3,547            closure.rst
+L = 10, frozen outline              tile   route, FAIL (1 gcell edge)     n/a             n/a       n/a           13        n/a  n/a              closure.rst
+L = 10, corner blockage, pins       tile   sign-off, PASS                 +48.1           0         +5.3          0         0    3,531            closure.rst
+top, shift hold margin 20 ps        top    ECO                            +45.3           0         +8.3          0         0    n/a              closure.rst
+top, shift hold margin 10 ps        top    sign-off, PASS                 +194.9          0         +3.5          0         0    1,409            closure.rst
+flat, both levels, every mode       both   flat timing, registers         +48.0           0         +5.3          n/a       n/a  n/a              closure.rst
 ==================================  =====  =============================  ==============  ========  ============  ========  ===  ===============  ====================
