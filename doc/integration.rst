@@ -449,8 +449,9 @@ the top's drop at that tile's pins plus the tile's own drop at the point, laid
 out in the tile's orientation. The worst point of a map is therefore at most
 the figure above, which adds the two worst cases wherever they are. The pads of
 the rail's own bumps are drawn in white and the notches in grey. The maps are
-drawn by ``make doc-images`` (``scripts/ir_pictures.py``) from the sign-off IR
-runs of both levels.
+drawn by ``make doc-images`` (``scripts/ir_pictures.py``) from the IR runs of
+the whole sign-off of both levels on the sources of commit 07c9fa8, the runs
+that the README's figures come from.
 
 .. image:: images/ir_VDD.png
    :alt: Static drop on VDD at 1.25 times the peak workload
