@@ -78,6 +78,14 @@ electrical, sdc, constrained, exceptions and crossings at both levels with no
 other change. On the final tile, shift setup is +5,466 ps at SS and hold
 +5.3 ps at FF.
 
+The tile's timing views were written with scan_en held at 0, so they carried no
+check on the scan_en pin, and the top timed its scan_en tree only to its own
+flops, not into the tiles. The views are now written with scan_en free and
+carry its setup and hold to sclk. The top's layout constraints release only the
+setup of scan_en into the tiles on sclk, which the wire across the die cannot
+meet within a functional cycle, since the path carries data only in shift,
+where sign-off times it on tclk.
+
 Tile sign-off
 -------------
 

@@ -4,8 +4,8 @@ create_clock -name sclk -period 1176 [get_ports sclk]
 set tile_clock sclk
 set tile_view 1
 
-# Functional mode: scan shift off
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free, so that the views carry its setup and hold and the top times its own
+# scan_en tree into the tiles in shift mode. In func the top holds the pin at 0.
 
 set scan_budget 470
 source [file join [file dirname [info script]] ports.sdc]

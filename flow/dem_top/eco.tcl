@@ -41,7 +41,31 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
+
+# Shift hold gets the functional margin too. The sample ports' paths into their registers read
+# up to 10 ps worse at sign-off than in the repair's shift scene, and missed by 7 ps without it.
+set_mode shift
+set_clock_uncertainty -hold 18 [get_clocks tclk]
+set_mode func
 repair_hold 10
+set_mode shift
+set_clock_uncertainty -hold 8 [get_clocks tclk]
+set_mode func
+
+# Every input port drives one buffer alone. Setup repair behind the clock tree rebuffered some
+# port nets, which left logic on the port itself.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    set first_load [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [$first_load getName]]} continue
+    insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name port_buffer
+    puts "port buffer: [$bterm getName] had [llength $loads] loads"
+}
 detailed_placement
 check_placement
 global_route -end_incremental
