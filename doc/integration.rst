@@ -429,9 +429,9 @@ Share                  Fed from              Limit (workload)  Measured
 =====================  ====================  ================  ===========================
 tile, ``VDD`` and      the tile's M6 pins    0.4%              0.273%
 ``VSS``
-top, VDD               the bumps             2.0%              0.635%
+top, VDD               the bumps             2.0%              0.626%
 top, VDD_DEM           the bumps             2.0%              0.633%
-top, VSS               the bumps             2.0%              0.909%
+top, VSS               the bumps             2.0%              0.805%
 =====================  ====================  ================  ===========================
 
 The workload is the peak case, all eight channels on full-scale four-carrier
@@ -439,8 +439,8 @@ signals with coefficients that notch those carriers. Sign-off's power check
 gives 14.11 mW for a tile and 115.41 mW for
 the whole block at TT on it. ``make ir-maps`` adds the worst drop of each level,
 scales the sum by 1.25 and holds it to 3%. It gives
-0.79% on VDD, 1.12% on VDD_DEM and
-1.48% on VSS. The drop in the package and the board comes
+0.78% on VDD, 1.12% on VDD_DEM and
+1.35% on VSS. The drop in the package and the board comes
 on top of these figures.
 
 The maps below show the drop at every cell through both levels at 1.25 times
@@ -450,7 +450,7 @@ out in the tile's orientation. The worst point of a map is therefore at most
 the figure above, which adds the two worst cases wherever they are. The pads of
 the rail's own bumps are drawn in white and the notches in grey. The maps are
 drawn by ``make doc-images`` (``scripts/ir_pictures.py``) from the IR runs of
-the whole sign-off of both levels on the sources of commit 07c9fa8, the runs
+the whole sign-off of both levels on the sources of commit f463f56, the runs
 that the README's figures come from.
 
 .. image:: images/ir_VDD.png
@@ -761,12 +761,12 @@ simulations from ``make check-xprop check-clamps``, and the netlist checks from
      - pass
    * - SLVT share, top's own cells
      - final DEF
-     - 1.76%
+     - 2.35%
      - 28%
      - pass
    * - SLVT share, whole design
      - top and 8 tiles
-     - 6.97%
+     - 7.00%
      - 28%
      - pass
    * - Reset simulation

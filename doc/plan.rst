@@ -568,14 +568,14 @@ Quantity                        Planned              Measured at L = 10
 Tile instances, placed          26,000               26,148
 Tile cell area with taps        3,535 um\ :sup:`2`   3,560 um\ :sup:`2`, 52.3% of the L
 Tile outline W x H              116.640 x 77.760 um  116.640 x 77.760 um (frozen)
-Top instances, own              12,000               10,211 placed
-All instances                   about 220,000        219,395 placed
+Top instances, own              12,000               10,269 placed
+All instances                   about 220,000        219,453 placed
 Die                             4 W + 50 by 170 um   516.564 x 170.100 um
 Spine height                    170 - 2 H            14.568 um
 ==============================  ===================  ============================
 
-The top places 10,211 instances of its own against the planned 12,000. Its
+The top places 10,269 instances of its own against the planned 12,000. Its
 function sets the count: the 1,088-bit store with its scan flops, the loader,
-the APB slave, the sequencer, the 232 clamp gates, the port registers, and 605
+the APB slave, the sequencer, the 232 clamp gates, the port registers, and 256
 hold buffers on the shift paths between its two domains. We corrected the plan
 to the measured figure rather than pad the top.

@@ -86,6 +86,12 @@ setup of scan_en into the tiles on sclk, which the wire across the die cannot
 meet within a functional cycle, since the path carries data only in shift,
 where sign-off times it on tclk.
 
+With the new views the top times scan_en from its port (3,000 ps budget) through
+its own tree into each tile. At SS the tree adds 378 to 570 ps between the port
+and the tiles' pins (u_tile5 is the farthest), so the tiles see scan_en at most
+3,570 ps after the clock, inside their 4,000 ps budget, and the top's slack on
+those pins is +5,837 to +6,071 ps.
+
 Tile sign-off
 -------------
 
@@ -133,9 +139,9 @@ next stage, so the functional margin of 10 ps is enough there too.
 top                        L = 14, before  margin 20 ps    margin 10 ps
                                            (scan_en free)  (final)
 =========================  ==============  ==============  ==============
-hold buffers, all stages   1,976           2,176           605
-placed instances (own)     14,031          11,846          10,211
-flow setup / hold          +94.4 / +11.1   +45.3 / +8.3    +108.3 / +9.9 ps
+hold buffers, all stages   1,976           2,176           256
+placed instances (own)     14,031          11,846          10,269
+flow setup / hold          +94.4 / +11.1   +45.3 / +8.3    +36.7 / +12.3 ps
 =========================  ==============  ==============  ==============
 
 Top sign-off, every layout, logic and timing check:
@@ -144,15 +150,26 @@ Top sign-off, every layout, logic and timing check:
 figure                  L = 14, previous        L = 10, this layout
 ======================  ======================  ======================
 die                     517.0 x 170.1 um        516.564 x 170.100 um
-setup, func, SS         +117.2 ps               +194.9 ps
-hold, func, FF          +8.1 ps                 +4.9 ps
-setup, shift, SS        +264.8 ps               +378.6 ps (scan_en timed)
-hold, shift, FF         +8.1 ps                 +3.5 ps
+setup, func, SS         +117.2 ps               +64.2 ps
+hold, func, FF          +8.1 ps                 +12.3 ps
+setup, shift, SS        +264.8 ps               +397.0 ps (scan_en timed)
+hold, shift, FF         +8.1 ps                 +2.9 ps
 power                   113.65 mW               115.41 mW
-IR drop VDD, VDD_DEM,   0.661, 0.613, 0.769%    0.635, 0.633, 0.909%
+IR drop VDD, VDD_DEM,   0.661, 0.613, 0.769%    0.626, 0.633, 0.805%
 VSS
 DRC, LVS                clean                   clean
 ======================  ======================  ======================
+
+The final column is the layout after two more top runs. Writing the tile's
+views with scan_en free (see Scan enable in shift) changed the top's inputs,
+and the first top built on them failed sign-off twice: hold in shift at FF by
+7.0 ps on six sample-port paths (the repair's shift scene had read them at
++3.4 ps), and ``psel`` driving logic beside its port buffer, after setup repair
+behind the clock tree had rebuffered its net. The ECO now repairs shift hold to
+the same 10 ps margin as func, and puts a buffer on any input port that drives
+anything but a single buffer; it found ``psel`` and ``test_mode``. With the changed
+repair the top's worst setup path is now inside the top, from the loader's word
+counter to its coefficient data register, at +64.2 ps.
 
 Flat timing
 -----------
@@ -163,8 +180,8 @@ sample registers. In the flat netlist the port budgets count from the clock
 pin nearest the mean arrival over every register, the tiles' included, which
 sat 40 ps earlier than the top's own. Those port paths touch no tile and pass
 in the top's sign-off, so the flat check now judges paths between registers.
-Between registers, flat hold at FF is +13.6 ps in func and +5.3 ps in shift,
-equal to the tile's own, and flat setup at SS is +48.0 ps in func.
+Between registers, flat hold at FF is +5.3 ps in func and in shift, equal to
+the tile's own, and flat setup at SS is +48.0 ps in func, set by the tile.
 
 Release runs
 ------------

@@ -34,4 +34,6 @@ L = 10, corner blockage, pins       tile   sign-off, PASS                 +48.1 
 top, shift hold margin 20 ps        top    ECO                            +45.3           0         +8.3          0         0    n/a              closure.rst
 top, shift hold margin 10 ps        top    sign-off, PASS                 +194.9          0         +3.5          0         0    1,409            closure.rst
 flat, both levels, every mode       both   flat timing, registers         +48.0           0         +5.3          n/a       n/a  n/a              closure.rst
+top, tile views with scan_en        top    sign-off, FAIL                 n/a             0         -7.0 (shift)  0         0    n/a              closure.rst
+top, ECO shift hold, port buffers   top    sign-off, PASS                 +64.2           0         +2.9          0         0    1,387            closure.rst
 ==================================  =====  =============================  ==============  ========  ============  ========  ===  ===============  ====================

@@ -17,16 +17,16 @@ dem_top,bench_latency_cycles,6
 dem_top,bench_samples_per_cycle,8
 dem_top,bench_workload_from_ns,4348
 dem_top,bench_workload_to_ns,6700
-dem_top,cell_area_um2,1409.32
+dem_top,cell_area_um2,1387.21
 dem_top,core_area_um2,87867.5
 dem_top,die_area_um2,87867.5
 dem_top,excepted_endpoints,10636
 dem_top,exceptions,17
-dem_top,hold_slack_ns,0.003465
+dem_top,hold_slack_ns,0.002872
 dem_top,max_delays_ns,11.176
 dem_top,period_ns,1.176
-dem_top,power_mw,115.406
-dem_top,setup_slack_ns,0.194928
-dem_top,synth_cells,7362
-dem_top,timed_endpoints,13449
-dem_top,wire_length_um,150674
+dem_top,power_mw,115.407
+dem_top,setup_slack_ns,0.064177
+dem_top,synth_cells,7368
+dem_top,timed_endpoints,13457
+dem_top,wire_length_um,153019

@@ -49,7 +49,7 @@ L      synthesized  placed       taps   placed area (um2)    final placed instan
 Placed area includes the taps. From placement to the final layout the L = 10
 tile gains 334 instances (the clock tree and 153 hold buffers), and the L = 12
 estimate adds the same. L = 10 is the length nearest the specified 26,000, and
-the design then comes to 8 x 26,148 + 11,846 = 221,030 placed instances. The
+the design then comes to 8 x 26,148 + 10,269 = 219,453 placed instances. The
 coefficient store shrinks to 8 x (12 x 10 + 16) = 1,088 bits.
 
 The L = 12 row was not taken past placement, and no length between the three
