@@ -1675,21 +1675,56 @@ module dem_top_tb;
         wait_edges(200);
 
         // srst_n alone during a load, with a store write held by the grant
+        // The first write can land before the loader's request has crossed to pclk, so the same
+        // write is repeated until one waits. srst_n is pulsed while that write is in its access
+        // phase with PREADY low, and the write must still be waiting when srst_n rises.
         program_random_bank(4);
         apb_write(LOAD, 32'h10);
-        fork
-            begin
-                apb_transfer(1'b1, coef_offset(4, 2), 32'h0000_0123, 4'hf, rdata, error, waits);
-                store_tap[4][2] = 12'h123;
+        begin
+            logic [11:0] held_addr = coef_offset(4, 2);
+            int          attempts = 0;
+            bit          writes_over = 1'b0;
+            bit          held_seen = 1'b0;
+
+            waits = 0;
+            fork
+                begin
+                    while (waits == 0 && attempts < 8 + zero) begin
+                        apb_transfer(1'b1, held_addr, 32'h0000_0123, 4'hf, rdata, error, waits);
+                        attempts++;
+                        if (error !== 1'b0) begin
+                            fail($sformatf("PSLVERR on store write %0d to channel 4", attempts));
+                        end
+                    end
+                    store_tap[4][2] = 12'h123;
+                    writes_over = 1'b1;
+                end
+                begin
+                    while (!writes_over && !held_seen) begin
+                        @(negedge pclk);
+                        #1;
+                        held_seen = psel === 1'b1 && penable === 1'b1 && pwrite === 1'b1
+                                    && paddr === held_addr && pready === 1'b0;
+                    end
+                    all_modes(CHECK_NONE);
+                    pulse_srst(SRST_MINIMUM);
+                    if (held_seen && pready !== 1'b0) begin
+                        fail("held store write completed before srst_n rose");
+                    end
+                    wait_edges(1);
+                    all_modes(CHECK_ZERO);
+                end
+            join
+
+            if (!held_seen) begin
+                fail($sformatf("no store write to channel 4 was held by the grant, writes tried: %0d", attempts));
+            end else if (waits < 1) begin
+                fail("store write seen held, but its transfer shows no wait");
+            end else begin
+                note($sformatf("store write %0d held %0d pclk cycles, srst_n pulsed while it waited",
+                               attempts, waits));
             end
-            begin
-                wait_edges(14);
-                all_modes(CHECK_NONE);
-                pulse_srst(SRST_MINIMUM);
-                wait_edges(1);
-                all_modes(CHECK_ZERO);
-            end
-        join
+        end
         apb_expect(coef_offset(4, 2), 32'hffffffff, 32'h123);
         apb_expect(LOAD, 32'hff, 32'h0);
         wait_status(32'h00ff_ff1f, {8'h00, 8'h00, 3'b000, 1'b0, ST_OFF_WAIT}, 20, "OFF_WAIT after srst_n in a load");
