@@ -450,8 +450,9 @@ out in the tile's orientation. The worst point of a map is therefore at most
 the figure above, which adds the two worst cases wherever they are. The pads of
 the rail's own bumps are drawn in white and the notches in grey. The maps are
 drawn by ``make doc-images`` (``scripts/ir_pictures.py``) from the IR runs of
-the whole sign-off of both levels on the sources of commit f463f56, the runs
-that the README's figures come from.
+the whole sign-off of both levels on the sources of commit f463f56. The clean
+builds of commits f5858cf and 8755d11 repeated those runs' figures exactly, and
+the maps drawn from the first of them are the same pixel for pixel.
 
 .. image:: images/ir_VDD.png
    :alt: Static drop on VDD at 1.25 times the peak workload

@@ -560,7 +560,7 @@ places 26,897 cells and the L = 12 tile 27,612. The coefficient store holds
 area are derived in section Floorplan.
 
 The final layouts at L = 10 give the measured sizes below, from the whole
-sign-off runs that the README names.
+sign-off runs of a clean build of commit 8755d11.
 
 ==============================  ===================  ============================
 Quantity                        Planned              Measured at L = 10

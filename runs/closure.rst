@@ -183,11 +183,33 @@ in the top's sign-off, so the flat check now judges paths between registers.
 Between registers, flat hold at FF is +5.3 ps in func and in shift, equal to
 the tile's own, and flat setup at SS is +48.0 ps in func, set by the tile.
 
+From a clean checkout
+---------------------
+
+``make signoff`` ran twice on fresh checkouts with an empty ``build/``: on commit
+f5858cf, and on commit 8755d11, which adds only a testbench change (the top
+bench's ``srst`` run now holds a store write on the load's grant for 4 pclk
+cycles while srst_n is pulsed). Each run rebuilt both levels from synthesis to
+GDS, ran both whole sign-offs and every check of the project's own, and took
+about an hour. Both gave the same result:
+
+::
+
+    SIGNOFF PASS dem_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dem_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure of both reports was equal between the two runs, apart from the
+simulator's run time, and each figure that this record and the README give
+equals that of the whole runs recorded above. Flat timing
+gave func SS +48.0 ps and FF hold +5.3 ps, and the IR maps 0.783%, 1.123% and
+1.348% at 1.25 times the peak.
+
 Release runs
 ------------
 
-Both levels passed ``signoff run --release`` on the final layouts, the tile
-first and the top after it, each in a run of its own:
+On the clean build of commit 8755d11 both levels then passed
+``signoff run --release``, the tile first and the top after it, each in a run
+of its own:
 
 ::
 
@@ -202,32 +224,32 @@ The top's run, check by check:
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 15 s
-    PASS  size         2 of 2 items passed, 25 s
-    PASS  structure    7 of 7 items passed, 25 s
-    PASS  design       14 of 14 items passed, 36 s
-    PASS  parasitics   3 of 3 items passed, 46 s
-    PASS  electrical   19 of 19 items passed, 48 s
-    PASS  slack        60 of 60 items passed, 49 s
-    PASS  corners      14 of 14 items passed, 49 s
-    PASS  equiv        6 of 6 items passed, 55 s
-    PASS  crossings    16 of 16 items passed, 61 s
-    PASS  grid         9 of 9 items passed, 130 s
-    PASS  rtl          6 of 6 items passed, 132 s
-    PASS  constrained  26 of 26 items passed, 152 s
-    PASS  clocks       21 of 21 items passed, 152 s
-    PASS  exceptions   3 of 3 items passed, 152 s
-    PASS  sdc          31 of 31 items passed, 157 s
-    PASS  macros       7 of 7 items passed, 169 s
-    PASS  routing      5 of 5 items passed, 204 s
-    PASS  bench        16 of 16 items passed, 216 s
-    PASS  coverage     3 of 3 items passed, 224 s
-    PASS  power        5 of 5 items passed, 240 s
-    PASS  lvs          7 of 7 items passed, 258 s
-    PASS  gatesim      22 of 22 items passed, 311 s
-    PASS  ir           3 of 3 items passed, 400 s
-    PASS  mutants      2 of 2 items passed, 842 s
-    PASS  drc          3 of 3 items passed, 975 s
+    PASS  placement    4 of 4 items passed, 22 s
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  structure    7 of 7 items passed, 43 s
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  equiv        6 of 6 items passed, 91 s
+    PASS  parasitics   3 of 3 items passed, 101 s
+    PASS  electrical   19 of 19 items passed, 102 s
+    PASS  slack        60 of 60 items passed, 103 s
+    PASS  corners      14 of 14 items passed, 105 s
+    PASS  crossings    16 of 16 items passed, 124 s
+    PASS  grid         9 of 9 items passed, 140 s
+    PASS  rtl          6 of 6 items passed, 278 s
+    PASS  bench        16 of 16 items passed, 288 s
+    PASS  constrained  26 of 26 items passed, 288 s
+    PASS  clocks       21 of 21 items passed, 290 s
+    PASS  exceptions   3 of 3 items passed, 297 s
+    PASS  sdc          31 of 31 items passed, 300 s
+    PASS  macros       7 of 7 items passed, 309 s
+    PASS  routing      5 of 5 items passed, 344 s
+    PASS  power        5 of 5 items passed, 367 s
+    PASS  gatesim      22 of 22 items passed, 394 s
+    PASS  coverage     3 of 3 items passed, 427 s
+    PASS  lvs          7 of 7 items passed, 495 s
+    PASS  ir           3 of 3 items passed, 577 s
+    PASS  mutants      2 of 2 items passed, 1130 s
+    PASS  drc          3 of 3 items passed, 1807 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run

@@ -36,4 +36,7 @@ top, shift hold margin 10 ps        top    sign-off, PASS                 +194.9
 flat, both levels, every mode       both   flat timing, registers         +48.0           0         +5.3          n/a       n/a  n/a              closure.rst
 top, tile views with scan_en        top    sign-off, FAIL                 n/a             0         -7.0 (shift)  0         0    n/a              closure.rst
 top, ECO shift hold, port buffers   top    sign-off, PASS                 +64.2           0         +2.9          0         0    1,387            closure.rst
+make signoff, clean, f5858cf        both   sign-off, PASS at both levels  +48.1, +64.2    0         +5.3, +2.9    0         0    3,531, 1,387     closure.rst
+make signoff, clean, 8755d11        both   sign-off, PASS at both levels  +48.1, +64.2    0         +5.3, +2.9    0         0    3,531, 1,387     closure.rst
+release runs on 8755d11             both   release, PASS at both levels   +48.1, +64.2    0         +5.3, +2.9    0         0    3,531, 1,387     closure.rst
 ==================================  =====  =============================  ==============  ========  ============  ========  ===  ===============  ====================
