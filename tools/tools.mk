@@ -14,13 +14,18 @@ space := $(empty) $(empty)
 
 # Synthesis: tools/synth.tcl TOP OUT SDC BLACKBOXES FILES..
 SYNTH_THREADS ?= 8
-SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth$(GRADE_SUFFIX).tcl
+# A speed grade's script wraps the shared one
+SYNTH_INPUTS = tools/synth.tcl $(if $(GRADE),tools/synth_$(GRADE).tcl)
 # An SDC line that synthesis cannot run is only a warning there; the flow stops on it.
 SYNTH_LOG_CHECK = ! grep -n 'SDC-00[0-9]'
 
 # Place and route: runs one Tcl file and exits; hooks with its own commands come from tools/hooks
 PNR_THREADS ?= 4
 PNR = FLOW_HOOKS=tools/hooks laypnr -exit -no_splash -threads $(PNR_THREADS)
+# $(call FLOW_RUN,script) runs one flow script; a speed grade runs it through flow/GRADE.tcl
+FLOW_GRADE = $(if $(GRADE),flow/$(GRADE).tcl)
+FLOW_RUN = $(if $(GRADE),FLOW_SCRIPT=$(1) $(PNR) $(FLOW_GRADE),$(PNR) $(1))
 # A constraint whose object is missing is only a warning there; the flow stops on it.
 PNR_LOG_CHECK = ! grep -n -E 'STA-03[0-9][0-9]\] .* not found'
 
