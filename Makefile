@@ -1,7 +1,26 @@
 # Kumamoto-DEM build. Tool commands live in tools/tools.mk; stages rerun only when the content
 # of their inputs changes.
 
+# Speed grade: none for the 850 MHz release, g1000 for the 1 GHz grade, which builds in a folder of
+# its own from its own design descriptions and constraints and the same flow scripts
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+ifneq ($(GRADE),)
+BUILD ?= build/$(GRADE)
+endif
+
 include tools/tools.mk
+
+# The 1 GHz grade's sequencer is the shared module with the counts that give the same off and
+# settle times as at 850 MHz (2.4 us and 0.6 us). The copy is committed, since the design
+# description lists it, and remade here when the shared module changes.
+rtl/g1000/dem_power_seq.v: rtl/dem_power_seq.v
+	@mkdir -p $(@D)
+	sed -e '1i // Generated from rtl/dem_power_seq.v by make: counts for sclk at 1 GHz' \
+	    -e 's/parameter OFF_CYCLES = 2048,/parameter OFF_CYCLES = 2400,/' \
+	    -e 's/parameter SETTLE_CYCLES = 512,/parameter SETTLE_CYCLES = 600,/' $< > $@.new
+	grep -q 'OFF_CYCLES = 2400,' $@.new && grep -q 'SETTLE_CYCLES = 600,' $@.new
+	mv $@.new $@
 include scripts/own_checks.mk
 include scripts/notch.mk
 include tests/mutants/mutants.mk
@@ -16,8 +35,15 @@ SHELL := /bin/bash
 TILE := $(BUILD)/dem_tile
 TOP := $(BUILD)/dem_top
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-TILE_RTL := $(call design_files,designs/dem_tile.json)
-TOP_RTL := $(if $(wildcard designs/dem_top.json),$(call design_files,designs/dem_top.json))
+TILE_DESIGN := designs/dem_tile$(GRADE_SUFFIX).json
+TOP_DESIGN := designs/dem_top$(GRADE_SUFFIX).json
+TILE_CONSTRAINTS := constraints/dem_tile$(GRADE_SUFFIX)
+TOP_CONSTRAINTS := constraints/dem_top$(GRADE_SUFFIX)
+# The grade's sample clock, for the benches and checks that take it as a figure
+SCLK_PERIOD_NS := $(shell python3 -c 'import json, sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "sclk"][0])' $(TOP_DESIGN))
+SCLK_PERIOD_PS := $(shell python3 -c 'import sys; print(round(1000 * float(sys.argv[1])))' $(SCLK_PERIOD_NS))
+TILE_RTL := $(call design_files,$(TILE_DESIGN))
+TOP_RTL := $(if $(wildcard $(TOP_DESIGN)),$(call design_files,$(TOP_DESIGN)))
 
 # Content stamp: the list of input sums, rewritten only when one of them changes
 define content_stamp
@@ -29,35 +55,35 @@ endef
 # $(call tile_stage,script) runs flow/dem_tile/SCRIPT.tcl and stops on a failed step or a
 # constraint that named nothing
 define tile_stage
-FLOW_BUILD=$(TILE) $(PNR) flow/dem_tile/$(1).tcl > $(TILE)/$(1).log 2>&1 || { tail -20 $(TILE)/$(1).log; exit 1; }
+FLOW_BUILD=$(TILE) $(call FLOW_RUN,flow/dem_tile/$(1).tcl) > $(TILE)/$(1).log 2>&1 || { tail -20 $(TILE)/$(1).log; exit 1; }
 $(PNR_LOG_CHECK) $(TILE)/$(1).log
 grep -h "^[a-z_]*: worst\|^outline\|^scan\|^stage" $(TILE)/$(1).log || true
 endef
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
-TILE_SDC := constraints/dem_tile/flow.sdc constraints/dem_tile/ports.sdc
-TILE_SETUP := flow/dem_tile/setup.tcl $(FLOW_LIB) $(TILE_SDC) $(wildcard tools/hooks/*.tcl)
+TILE_SDC := $(TILE_CONSTRAINTS)/flow.sdc $(TILE_CONSTRAINTS)/ports.sdc
+TILE_SETUP := flow/dem_tile/setup.tcl $(FLOW_LIB) $(TILE_SDC) $(wildcard tools/hooks/*.tcl) $(FLOW_GRADE)
 
 # Synthesis
 synth-tile: $(TILE)/synth.v
 
-$(TILE)/synth.stamp: FORCE $(TILE_RTL) designs/dem_tile.json tools/synth.tcl $(TILE_SDC)
+$(TILE)/synth.stamp: FORCE $(TILE_RTL) $(TILE_DESIGN) $(SYNTH_INPUTS) $(TILE_SDC)
 	$(content_stamp)
 
 $(TILE)/synth.v: $(TILE)/synth.stamp
-	$(SYNTH) dem_tile $(TILE) constraints/dem_tile/flow.sdc "" $(TILE_RTL) > $(TILE)/synth.log 2>&1 || { tail -20 $(TILE)/synth.log; exit 1; }
+	$(SYNTH) dem_tile $(TILE) $(TILE_CONSTRAINTS)/flow.sdc "" $(TILE_RTL) > $(TILE)/synth.log 2>&1 || { tail -20 $(TILE)/synth.log; exit 1; }
 	$(SYNTH_LOG_CHECK) $(TILE)/synth.log
 	grep '^cells' $(TILE)/synth.log
 
 synth-top: $(TOP)/synth.v
 
-TOP_SDC := constraints/dem_top/flow.sdc constraints/dem_top/clocks.sdc constraints/dem_top/ports.sdc
+TOP_SDC := $(TOP_CONSTRAINTS)/flow.sdc $(TOP_CONSTRAINTS)/clocks.sdc $(TOP_CONSTRAINTS)/ports.sdc
 
-$(TOP)/synth.stamp: FORCE $(TOP_RTL) designs/dem_top.json tools/synth.tcl $(TOP_SDC)
+$(TOP)/synth.stamp: FORCE $(TOP_RTL) $(TOP_DESIGN) $(SYNTH_INPUTS) $(TOP_SDC)
 	$(content_stamp)
 
 $(TOP)/synth.v: $(TOP)/synth.stamp
-	$(SYNTH) dem_top $(TOP) constraints/dem_top/flow.sdc dem_tile $(TOP_RTL) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
+	$(SYNTH) dem_top $(TOP) $(TOP_CONSTRAINTS)/flow.sdc dem_tile $(TOP_RTL) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
 	$(SYNTH_LOG_CHECK) $(TOP)/synth.log
 	grep '^cells' $(TOP)/synth.log
 
@@ -119,18 +145,18 @@ $(TILE)/final.gds: $(TILE)/final.odb scripts/gds_merge.py
 # session, the functional SDC and the final netlist
 views-tile: $(foreach corner,SS TT FF,$(TILE)/dem_tile_$(corner).lib) $(TILE)/dem_tile.lef $(TILE)/final.gds
 
-$(TILE)/views.stamp: FORCE $(TILE)/final.odb $(TILE_SETUP) flow/dem_tile/views.tcl constraints/dem_tile/view.sdc
+$(TILE)/views.stamp: FORCE $(TILE)/final.odb $(TILE_SETUP) flow/dem_tile/views.tcl $(TILE_CONSTRAINTS)/view.sdc
 	$(content_stamp)
 
 $(TILE)/dem_tile_%.lib: $(TILE)/views.stamp
-	FLOW_CORNERS=$(shell echo $* | tr A-Z a-z) FLOW_BUILD=$(TILE) $(PNR) flow/dem_tile/views.tcl > $(TILE)/views_$*.log 2>&1 || { tail -20 $(TILE)/views_$*.log; exit 1; }
+	FLOW_CORNERS=$(shell echo $* | tr A-Z a-z) FLOW_BUILD=$(TILE) $(call FLOW_RUN,flow/dem_tile/views.tcl) > $(TILE)/views_$*.log 2>&1 || { tail -20 $(TILE)/views_$*.log; exit 1; }
 	$(PNR_LOG_CHECK) $(TILE)/views_$*.log
 	test -s $@ && test -s $(TILE)/dem_tile_$*.spef
 
 # Abstract and constraints of the final tile for the top
 abstract-tile: $(TILE)/dem_tile.lef
 
-$(TILE)/abstract.stamp: FORCE $(TILE)/final.odb $(TILE_SETUP) flow/dem_tile/abstract.tcl constraints/dem_tile/func.sdc
+$(TILE)/abstract.stamp: FORCE $(TILE)/final.odb $(TILE_SETUP) flow/dem_tile/abstract.tcl $(TILE_CONSTRAINTS)/func.sdc
 	$(content_stamp)
 
 $(TILE)/dem_tile.lef: $(TILE)/abstract.stamp

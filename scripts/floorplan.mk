@@ -18,8 +18,8 @@ FLOORPLAN_SOURCES ?= signoff/dem_top.sources.toml
 # 2 points below the routed tile's band. Cells are only added later, so the upper edge holds.
 FLOORPLAN_PLACE_GROWTH ?= 2
 
-FLOORPLAN_PLACE_CHECK = python3 scripts/check_floorplan.py --growth $(FLOORPLAN_PLACE_GROWTH)
-FLOORPLAN_TOP_CHECK = python3 -B scripts/check_floorplan_top.py --tile-lef $(FLOORPLAN_TILE_LEF) \
+FLOORPLAN_PLACE_CHECK = python3 scripts/check_floorplan.py --limits signoff/dem_tile$(GRADE_SUFFIX).limits.toml --growth $(FLOORPLAN_PLACE_GROWTH)
+FLOORPLAN_TOP_CHECK = python3 -B scripts/check_floorplan_top.py --limits signoff/dem_top$(GRADE_SUFFIX).limits.toml --tile-lef $(FLOORPLAN_TILE_LEF) \
     --bumps $(FLOORPLAN_BUMPS) --sources $(FLOORPLAN_SOURCES)
 
 # A stage writes its DEF with its database
@@ -28,7 +28,7 @@ $(BUILD)/dem_top/%.def: $(BUILD)/dem_top/%.odb ;
 
 # Routed tile for sign-off, globally placed tile for CI, routed top
 check-floorplan: $(FLOORPLAN_TILE_DEF)
-	python3 scripts/check_floorplan.py $(FLOORPLAN_TILE_DEF)
+	python3 scripts/check_floorplan.py --limits signoff/dem_tile$(GRADE_SUFFIX).limits.toml $(FLOORPLAN_TILE_DEF)
 
 check-floorplan-place: $(FLOORPLAN_PLACE_DEF)
 	$(FLOORPLAN_PLACE_CHECK) $(FLOORPLAN_PLACE_DEF)

@@ -3,16 +3,16 @@
 .PHONY: check-slvt check-xprop check-clamps check-own-bad
 
 OWN := $(BUILD)/ownchecks
-OWN_TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dem_top.json"))["files"]))')
+OWN_TOP_RTL = $(TOP_RTL)
 OWN_CELL_MODELS := $(wildcard rtl/sim/*.v)
-OWN_UNPOWERED_RTL := $(filter-out rtl/dem_tile.v,$(OWN_TOP_RTL)) tb/dem_tile_dark.v
+OWN_UNPOWERED_RTL = $(filter-out rtl/dem_tile.v,$(OWN_TOP_RTL)) tb/dem_tile_dark.v
 
 # $(call own_bench,name,bench top,files,plusargs) runs one bench into $(OWN)/NAME.log and fails
 # unless the log ends with BENCH PASS. A simulator that stops with an error appends its exit
 # status to the log, so such a run fails as well.
 define own_bench
 @mkdir -p $(OWN)
-timeout 120 $(call SIM_FOUR_STATE,$(2),$(3),$(OWN)/cache,$(4)) > $(OWN)/$(1).log 2>&1 || echo "exit status $$?" >> $(OWN)/$(1).log
+timeout 120 $(call SIM_FOUR_STATE,$(2),$(3),$(OWN)/cache,$(4) +period_ns=$(SCLK_PERIOD_NS)) > $(OWN)/$(1).log 2>&1 || echo "exit status $$?" >> $(OWN)/$(1).log
 @grep -E '^(FIGURE|ERROR)|unknown|clamp' $(OWN)/$(1).log | head -30 || true
 @test "$$(tail -n 1 $(OWN)/$(1).log)" = "BENCH PASS" || { tail -n 5 $(OWN)/$(1).log; echo "$(1): failed"; exit 1; }
 @echo "$(1): BENCH PASS"
@@ -22,7 +22,7 @@ endef
 # fails unless it ends with BENCH FAIL for the expected reason
 define own_bad
 @mkdir -p $(OWN)
-timeout 120 $(call SIM_FOUR_STATE,$(2),$(3),$(OWN)/cache,$(4)) > $(OWN)/$(1).log 2>&1 || echo "exit status $$?" >> $(OWN)/$(1).log
+timeout 120 $(call SIM_FOUR_STATE,$(2),$(3),$(OWN)/cache,$(4) +period_ns=$(SCLK_PERIOD_NS)) > $(OWN)/$(1).log 2>&1 || echo "exit status $$?" >> $(OWN)/$(1).log
 @test "$$(tail -n 1 $(OWN)/$(1).log)" = "BENCH FAIL" || { tail -n 5 $(OWN)/$(1).log; echo "$(1): the bad input was not caught"; exit 1; }
 @grep -q -- '$(5)' $(OWN)/$(1).log || { tail -n 5 $(OWN)/$(1).log; echo "$(1): failed, but not on '$(5)'"; exit 1; }
 @echo "$(1): caught, $$(grep -m 1 -- '$(5)' $(OWN)/$(1).log)"

@@ -15,7 +15,7 @@ POWER_SIM_CELLS = $(POWER_OFF)/defines.v $(POWER_OFF)/cells.v $(wildcard rtl/sim
 
 .PHONY: power-netlist-files check-upf-netlist check-upf-netlist-bad check-clamp-structure \
         check-clamp-structure-bad check-power-off-netlist check-power-off-netlist-bad check-reset-netlist \
-        check-reset-netlist-bad power-netlist-checks
+        check-reset-netlist-bad check-clamp-netlist check-clamp-netlist-bad power-netlist-checks
 
 power-netlist-checks: check-upf-netlist check-upf-netlist-bad check-clamp-structure check-clamp-structure-bad \
         check-power-off-netlist check-power-off-netlist-bad check-reset-netlist check-reset-netlist-bad
@@ -29,7 +29,7 @@ endef
 # $(POWER_OFF)/NAME.log and fails unless the log ends with BENCH PASS. An error or a time-out of the
 # simulator appends its exit status, so such a run fails as well.
 define power_bench
-timeout 300 $(call SIM_FOUR_STATE,$(2),$(3),$(POWER_OFF)/cache,$(4)) > $(POWER_OFF)/$(1).log 2>&1 || echo "exit status $$?" >> $(POWER_OFF)/$(1).log
+timeout 300 $(call SIM_FOUR_STATE,$(2),$(3),$(POWER_OFF)/cache,$(4) +period_ns=$(SCLK_PERIOD_NS)) > $(POWER_OFF)/$(1).log 2>&1 || echo "exit status $$?" >> $(POWER_OFF)/$(1).log
 @grep -E '^(ERROR|netlist with|after one|clocks stopped|.*tiles on|.*: DAC pins|.*: rail off|.*errors|.*left out)' $(POWER_OFF)/$(1).log | head -30 || true
 @test "$$(tail -n 1 $(POWER_OFF)/$(1).log)" = "BENCH PASS" || { tail -n 5 $(POWER_OFF)/$(1).log; echo "$(1): failed"; exit 1; }
 @echo "$(1): BENCH PASS"
@@ -38,7 +38,7 @@ endef
 # $(call power_bad,name,bench top,files,plusargs,expected line) runs a bench on a bad netlist and
 # fails unless it ends with BENCH FAIL for the expected reason
 define power_bad
-timeout 300 $(call SIM_FOUR_STATE,$(2),$(3),$(POWER_OFF)/cache,$(4)) > $(POWER_OFF)/$(1).log 2>&1 || echo "exit status $$?" >> $(POWER_OFF)/$(1).log
+timeout 300 $(call SIM_FOUR_STATE,$(2),$(3),$(POWER_OFF)/cache,$(4) +period_ns=$(SCLK_PERIOD_NS)) > $(POWER_OFF)/$(1).log 2>&1 || echo "exit status $$?" >> $(POWER_OFF)/$(1).log
 @test "$$(tail -n 1 $(POWER_OFF)/$(1).log)" = "BENCH FAIL" || { tail -n 5 $(POWER_OFF)/$(1).log; echo "$(1): the bad netlist was not caught"; exit 1; }
 @grep -q -- '$(5)' $(POWER_OFF)/$(1).log || { tail -n 5 $(POWER_OFF)/$(1).log; echo "$(1): failed, but not on '$(5)'"; exit 1; }
 @echo "$(1): caught, $$(grep -m 1 -- '$(5)' $(POWER_OFF)/$(1).log)"
@@ -131,3 +131,17 @@ check-reset-netlist-bad: power-netlist-files
 	$(call power_bad,reset_tile_no_reset,dem_tile_reset_tb,$(RESET_TILE_FILES) $(POWER_OFF)/bad/tile_no_reset.v,,after the reset edge)
 	$(call power_fault,$(POWER_OFF)/top.v,$(POWER_OFF)/bad/top_sync_no_reset.v,--swap-cell 'u_sclk_reset_sync.u_stage2=DFFHQNx1_ASAP7_75t_L')
 	$(call power_bad,reset_top_sync_no_reset,dem_top_xprop_tb,$(RESET_TOP_FILES) $(POWER_OFF)/bad/top_sync_no_reset.v,,pmic_dem_en is)
+
+# The clamp bench on the final netlists: tiles unpowered (the dark tile model in place of the tile
+# netlist), then the closing time with the tile netlists running. Its shift run stays on the RTL,
+# because the layout makes the DAC registers scan flops, so their pins carry chain data in shift.
+CLAMP_NETLIST_FILES = $(POWER_SIM_CELLS) tb/dem_top_clamp_tb.sv $(POWER_OFF)/top.v
+
+check-clamp-netlist: power-netlist-files
+	$(call power_bench,clamp_func,dem_top_clamp_tb,$(CLAMP_NETLIST_FILES) tb/dem_tile_dark.v,+test=func)
+	$(call power_bench,clamp_close,dem_top_clamp_tb,$(CLAMP_NETLIST_FILES) $(POWER_OFF)/tile.v,+test=close)
+
+# With the enable of one LSB clamp tied open the unpowered channel must show at its DAC pins
+check-clamp-netlist-bad: power-netlist-files
+	$(call power_fault,$(POWER_OFF)/top.v,$(POWER_OFF)/bad/top_clamp_open.v,--open-clamp 'u_tile3/lsb[5]')
+	$(call power_bad,clamp_func_clamp_open,dem_top_clamp_tb,$(POWER_SIM_CELLS) tb/dem_top_clamp_tb.sv $(POWER_OFF)/bad/top_clamp_open.v tb/dem_tile_dark.v,+test=func,DAC pins of channel 3)

@@ -101,6 +101,7 @@ module dem_tile_reset_tb;
     endtask
 
     initial begin
+        void'($value$plusargs("period_ns=%f", sclk_period));
         #2;
         // One reset edge with the load port and the samples unknown; only scan_en must be low.
         phase = "reset edge";

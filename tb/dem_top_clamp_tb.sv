@@ -153,7 +153,12 @@ module dem_top_clamp_tb;
             expect_known($sformatf("dac_lsb_ch%0d", c), dac_lsb[c]);
         end
         if (unpowered) begin
+`ifdef DEM_NETLIST
+            // The layout's chains 16 and 17 end in the top's own flops, which no clamp covers
+            expect_value("scan_out of the tile chains", scan_out[15:0], 0);
+`else
             expect_value("scan_out", scan_out, 0);
+`endif
             for (int c = 0; c < 8; c++)
                 expect_value($sformatf("DAC pins of channel %0d", c), {dac_lsb[c], dac_en[c]}, 0);
         end

@@ -518,6 +518,7 @@ module dem_top_poweroff_tb;
     string test = "func";
 
     initial begin
+        void'($value$plusargs("period_ns=%f", sclk_period));
         void'($value$plusargs("test=%s", test));
         drive_idle();
         #2;

@@ -9,7 +9,7 @@ TOP_TILE_LEF := $(BUILD)/dem_tile/dem_tile.lef
 TOP_TILE_VIEWS := $(BUILD)/dem_tile/dem_tile_SS.lib $(BUILD)/dem_tile/dem_tile_FF.lib
 TOP_ENV = FLOW_BUILD=$(TOP_BUILD) TILE_LEF=$(TOP_TILE_LEF) TILE_VIEWS=$(BUILD)/dem_tile
 TOP_SETUP := flow/dem_top/setup.tcl $(wildcard flow/lib/*.tcl) $(wildcard tools/hooks/*.tcl) \
-    $(wildcard constraints/dem_top/*.sdc) $(TOP_TILE_LEF) $(TOP_TILE_VIEWS)
+    $(wildcard $(TOP_CONSTRAINTS)/*.sdc) $(TOP_TILE_LEF) $(TOP_TILE_VIEWS) $(FLOW_GRADE)
 
 # Power at the peak workload for the early IR run, in mW: each tile, as sign-off's power check
 # measured it on the routed tile at TT, and the top's own cells, as planned
@@ -21,7 +21,7 @@ TOP_IR_TOP_MW ?= 2
 # $(call top_stage,script,log) runs one Tcl file of the top's flow and stops on a failed step or a
 # constraint that named nothing
 define top_stage
-$(TOP_ENV) $(PNR) $(1) > $(TOP_BUILD)/$(2).log 2>&1 || { tail -20 $(TOP_BUILD)/$(2).log; exit 1; }
+$(TOP_ENV) $(call FLOW_RUN,$(1)) > $(TOP_BUILD)/$(2).log 2>&1 || { tail -20 $(TOP_BUILD)/$(2).log; exit 1; }
 $(PNR_LOG_CHECK) $(TOP_BUILD)/$(2).log
 grep -h "^outline\|^scan\|^region\|^placed:\|^cts\|^clock \|^global_route:\|^routed:\|^ir " $(TOP_BUILD)/$(2).log || true
 endef

@@ -1,0 +1,101 @@
+{
+  "top": "dem_top",
+  "files": [
+    "rtl/dem_clock_gate.v",
+    "rtl/dem_sample_split.v",
+    "rtl/dem_lsb_delay.v",
+    "rtl/dem_coef_bank.v",
+    "rtl/dem_tiebreak.v",
+    "rtl/dem_element_filter.v",
+    "rtl/dem_pair_compare.v",
+    "rtl/dem_rank_select.v",
+    "rtl/dem_tile.v",
+    "rtl/dem_sync.v",
+    "rtl/dem_reset_sync.v",
+    "rtl/dem_clock_mux.v",
+    "rtl/dem_port_reg.v",
+    "rtl/dem_clamp.v",
+    "rtl/dem_cdc.v",
+    "rtl/dem_coef_store.v",
+    "rtl/dem_apb_slave.v",
+    "rtl/dem_coef_loader.v",
+    "rtl/g1000/dem_power_seq.v",
+    "rtl/dem_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "sclk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "srst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dem_top_tb",
+    "files": [
+      "model/dem_tile_model.sv",
+      "tb/dem_top_pmic.sv",
+      "tb/dem_top_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=powerup",
+      "+test=band",
+      "+test=store_race",
+      "+test=srst",
+      "+test=prst",
+      "+test=pmic",
+      "+test=abandon",
+      "+test=resets",
+      "+test=apb",
+      "+test=scanpath"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dem_tile_model.sv",
+  "macros": [
+    "dem_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dem_top/setup.tcl",
+    "sdc": [
+      "constraints/dem_top_g1000/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
