@@ -40,20 +40,38 @@ EQUIV_JOB = tools/equiv_job.yaml
 # Equivalence of a netlist with scan against its RTL: scan_en held at 0, scan_out left out of
 # both sides. The checker refuses paths through links and inputs in its own folder, so it runs
 # in the real build folder with its inputs one level down.
-# $(call EQUIV_RUN,top,rtl files,netlist,synthesis stages,folder,clocks)
-EQUIV_THREADS ?= 8
-define EQUIV_RUN
+# $(call EQUIV_SETUP,top,rtl files,netlist,synthesis stages,folder,clocks,job,black boxes,control rule)
+EQUIV_THREADS ?= 6
+define EQUIV_SETUP
 rm -rf $(5) && mkdir -p $(5)/in
-gatesyn ref --top $(1) $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
-    --findings $(5)/in/ref.findings -o $(5)/in/ref.v $(2) > $(5)/ref.log 2>&1
+gatesyn ref --top $(1) $(addprefix --lib ,$(SS_LIBS)) $(addprefix --blackbox ,$(8)) --remove-port scan_out \
+    --findings $(5)/in/ref.findings -o $(5)/in/ref.v $(2) > $(5)/ref.log 2>&1 || { tail -5 $(5)/ref.log; exit 1; }
 python3 tools/drop_outputs.py $(3) $(5)/in/netlist.v scan_out
 cp -r $(4) $(5)/in/stages
 sed -e 's|@TOP@|$(1)|g' -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(SS_LIBS),'$(lib)'))|" \
-    -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$(6),'$(clock)'))|" \
-    -e 's|^threads: .*|threads: $(EQUIV_THREADS)|' $(EQUIV_JOB) > $(5)/job.yaml
+    -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$(6),'$(clock)'))|" -e 's|@CONTROL_RULE@|$(9)|' \
+    -e 's|^threads: .*|threads: $(EQUIV_THREADS)|' $(7) > $(5)/job.yaml
+endef
+
+# $(call EQUIV_RUN,top,rtl files,netlist,synthesis stages,folder,clocks)
+define EQUIV_RUN
+$(call EQUIV_SETUP,$(1),$(2),$(3),$(4),$(5),$(6),$(EQUIV_JOB))
 cd $(5) && eqcheck --config job.yaml > equiv.log 2>&1 || { tail -5 equiv.log; exit 1; }
 tail -1 $(5)/equiv.log
 endef
+
+# Final layout netlists: the job leaves out fill, decap and tap cells, and the checker's exit
+# status is kept for EQUIV_VERDICT, which reads it with the log and the report and passes only a
+# proof of every compare point. Several clocks need control rule off, which leaves glitches on
+# clocks and resets unchecked.
+# $(call EQUIV_FINAL_RUN,top,rtl files,netlist,synthesis stages,folder,clocks,black boxes)
+EQUIV_FINAL_JOB = tools/equiv_job_final.yaml
+EQUIV_FINAL_INPUTS = $(EQUIV_FINAL_JOB) tools/drop_outputs.py tools/equiv_verdict.py
+define EQUIV_FINAL_RUN
+$(call EQUIV_SETUP,$(1),$(2),$(3),$(4),$(5),$(6),$(EQUIV_FINAL_JOB),$(7),$(if $(word 2,$(6)),off,on))
+cd $(5) && { eqcheck --config job.yaml > equiv.log 2>&1; echo $$? > exit_status; }
+endef
+EQUIV_VERDICT = python3 tools/equiv_verdict.py
 
 # Four-state runs of the project's own benches: registers and undriven inputs start unknown.
 # $(call SIM_FOUR_STATE,bench top,files,cache folder,plusargs)
