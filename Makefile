@@ -224,6 +224,7 @@ readme-pictures: $(BUILD)/dem_top/placed.def $(BUILD)/dem_tile/final.png
 # Whole sign-off and flat timing
 include scripts/signoff.mk
 include scripts/power_off.mk
+include scripts/equiv.mk
 
 # Scan shift through the top chains
 -include scripts/scan_top.mk
