@@ -9,4 +9,16 @@ proc read_sdc {args} {
     read_sdc_shared {*}$mapped
 }
 
+# Tile grid: one more M6 pair just above the notch. The rows between the notch's top (38.88 um)
+# and the next M6 pair (43.71 um) are fed through M5 alone, and at 1 GHz a clock leaf buffer
+# there saw 0.43% of drop on VSS against the tile's 0.4%.
+rename pdngen pdngen_shared
+proc pdngen {args} {
+    if {$::design eq "dem_tile"} {
+        add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 39.5 -number_of_straps 1
+        puts "grade g1000: M6 pair at 39.5 um above the notch"
+    }
+    pdngen_shared {*}$args
+}
+
 source $::env(FLOW_SCRIPT)
