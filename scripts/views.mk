@@ -24,7 +24,7 @@ views-top-handoff: $(VIEW_WORK)/dem_top.loaded
 # $(call view_run,script,environment,log) runs one Tcl file in the router for the views
 define view_run
 @mkdir -p $(@D) $(VIEW_WORK)
-$(2) VIEW_WORK=$(VIEW_WORK) $(PNR) $(1) > $(VIEW_WORK)/$(3).log 2>&1 || { tail -20 $(VIEW_WORK)/$(3).log; exit 1; }
+$(2) VIEW_WORK=$(VIEW_WORK) $(call FLOW_RUN,$(1)) > $(VIEW_WORK)/$(3).log 2>&1 || { tail -20 $(VIEW_WORK)/$(3).log; exit 1; }
 $(PNR_LOG_CHECK) $(VIEW_WORK)/$(3).log
 endef
 
@@ -72,7 +72,7 @@ $(VIEW_TILE)/dem_tile.v: $(TILE)/final.odb
 
 # Tile constraints of each mode, written by the router
 $(VIEW_WORK)/dem_tile_sdc.stamp: FORCE $(TILE)/final.odb $(TILE_SETUP) flow/dem_tile/sdc.tcl \
-        constraints/dem_tile/func.sdc constraints/dem_tile/shift.sdc
+        $(TILE_CONSTRAINTS)/func.sdc $(TILE_CONSTRAINTS)/shift.sdc
 	$(content_stamp)
 
 $(VIEW_TILE)/dem_tile_%.sdc: $(VIEW_WORK)/dem_tile_sdc.stamp
@@ -157,12 +157,15 @@ views-check-bad: $(VIEW_WORK)/dem_tile.loaded
 
 # Pictures of the integration notes: the drop on each rail through both levels from the sign-off
 # runs, and the routed top. The documents take PNG8 of at most 150 kB.
-DOC_IMAGES := $(addprefix doc/images/,ir_VDD.png ir_VDD_DEM.png ir_VSS.png dem_top_routed.png)
+# The 1 GHz grade's go to doc/images/g1000.
+DOC_IMAGE_DIR := doc/images$(if $(GRADE),/$(GRADE))
+DOC_IMAGES := $(addprefix $(DOC_IMAGE_DIR)/,ir_VDD.png ir_VDD_DEM.png ir_VSS.png dem_top_routed.png)
 
 doc-images: $(TOP)/final.png scripts/ir_pictures.py | $(TOP)/final.odb $(TILE)/final.odb
+	@mkdir -p $(DOC_IMAGE_DIR)
 	python3 scripts/ir_pictures.py --tile $(BUILD)/signoff/dem_tile --top $(BUILD)/signoff/dem_top \
-	    --top-def $(TOP)/final.def --tile-def $(TILE)/final.def --bumps $(TOP)/bumps.csv --out doc/images
-	convert $(TOP)/final.png -colors 64 PNG8:doc/images/dem_top_routed.png
+	    --top-def $(TOP)/final.def --tile-def $(TILE)/final.def --bumps $(TOP)/bumps.csv --out $(DOC_IMAGE_DIR)
+	convert $(TOP)/final.png -colors 64 PNG8:$(DOC_IMAGE_DIR)/dem_top_routed.png
 	@for image in $(DOC_IMAGES); do size=$$(stat -c %s $$image); echo "$$image: $$size bytes"; \
 	    test $$size -le $(DOC_IMAGE_LIMIT) || { echo "$$image is over $(DOC_IMAGE_LIMIT) bytes"; exit 1; }; done
 
