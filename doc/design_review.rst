@@ -7,7 +7,8 @@ show with a failing case. Findings R1 to R9 come from the review of the first
 plan. Findings S1 to S5 come from a second review of the plan. Every finding
 held, and each was fixed in the Kumamoto-DEM specification and the
 Kumamoto-DEM interface document, with no requirement eased. The last column
-names the bench run or layout run that shows the fix.
+names the bench run or layout run that shows the fix. Cases G1 to G5 were
+found in planning the 1 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +166,56 @@ names the bench run or layout run that shows the fix.
        bank is the one registered three edges after the swap.
      - Tile bench run swap (swaps during traffic, bit exact against the
        model).
+   * - G1
+     - At 1 GHz with the 850 MHz tile budgets (500 ps outside the north
+       pins), ``rst_n`` and ``coef_swap``, which fan out to every flop and
+       the bank, keep 465 ps inside, and the released tile needs 484 ps.
+     - high
+     - The tile's budgets are derived again for 1 GHz: 400 ps outside the
+       north pins (565 ps inside), 600 ps outside ``sample`` and 400 ps on
+       the idle scan pins (section 1 GHz speed grade of the specification).
+     - Probe of the released tile at 1.000 ns (``runs/probe``). Sign-off of
+       dem_tile_g1000, check slack.
+   * - G2
+     - At 1.000 ns the released layouts miss setup by 135 ps in stage Q,
+       73 ps in C and 72 ps in V, and by 112 ps on the top's loader path. C
+       and V are closed loops, so useful skew only moves the shortfall round
+       them.
+     - high
+     - Each stage has a budget in ps, SLVT instances and cell area. The
+       grade is synthesized without RVT (68% of the released tile) and at
+       high effort, within 18% SLVT and the 51 to 53% band of the L, and no
+       stage is restructured.
+     - Sign-off of dem_tile_g1000 and dem_top_g1000, check slack; the stage
+       paths of each layout run in the run record of the 1 GHz grade.
+   * - G3
+     - The sequencer counts sclk cycles, so at 1 GHz OFF_CYCLES = 2048 gives
+       2.05 us against the PMIC's 2.4 us, and SETTLE_CYCLES = 512 gives
+       0.51 us against 0.6 us.
+     - high
+     - The grade counts 2400 and 600 cycles, in a generated copy of the
+       sequencer that only its design description lists.
+     - Power-off netlist simulation at 1.000 ns on the grade's final
+       netlists. The locked top bench expects 2048 and 512 and fails its
+       srst and pmic runs on the grade (listed as open in tb/pending).
+   * - G4
+     - The power-off and tile reset benches fix sclk at 1.176 ns, so the
+       grade's netlists are never simulated at their own period.
+     - medium
+     - Both benches take ``+period_ns``, and every own bench and netlist
+       simulation gets the grade's period from make.
+     - ``make GRADE=g1000 power-netlist-checks`` (power-off, reset, clamp
+       and four-state runs at 1.000 ns on the final netlists, and their bad
+       netlists).
+   * - G5
+     - A change made for the fast grade in a shared source would move the
+       850 MHz netlists, layouts and record rows.
+     - high
+     - The grade has its own descriptions, constraints, configurations,
+       synthesis wrapper and build folder, and its flow runs the shared
+       stage scripts on its own constraints. No 850 MHz source changed.
+     - Sign-off of dem_tile and dem_top from the same clean build as the
+       grade, with their 1.0 record rows compared.
 
 Noted, not a fault
 ------------------

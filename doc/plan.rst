@@ -579,3 +579,111 @@ function sets the count: the 1,088-bit store with its scan flops, the loader,
 the APB slave, the sequencer, the 232 clamp gates, the port registers, and 256
 hold buffers on the shift paths between its two domains. We corrected the plan
 to the measured figure rather than pad the top.
+
+1 GHz speed grade
+-----------------
+
+The 1 GHz grade is a derivative of the 850 MHz release in the same outline,
+pins, bump map and notch boxes, so that either grade drops into one chip
+floorplan. Its sclk period is 1.000 ns (8 GS/s over the eight channels), and
+every other target holds as written. It has its own design descriptions,
+constraints, sign-off configurations and build folder (``make GRADE=g1000``),
+and it shares every source that it leaves unchanged. The RTL differs only in
+the sequencer's counts, given below.
+
+Shortfall of the released layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before any layout of the grade we timed the released 850 MHz layouts at
+1.000 ns, with the grade's constraints and a sign-off configuration of their
+own (``runs/probe``). The tile missed setup at SS by 127.9 ps on 415 of its
+4,364 endpoints, and the top by 111.8 ps on the loader's word counter to its
+coefficient data register (13 endpoints). The stage paths and port groups of
+the tile, on its extracted wires:
+
+=============  ==============  ==============================================
+Path           Slack at 1 GHz  Worst path
+=============  ==============  ==============================================
+Stage Q        -135.0 ps       filter history to a filter sum, an adder tree
+                               of full adders and a ripple carry
+Stage C        -72.7 ps        decision to a pair comparison
+Stage V        -71.5 ps        decision to decision
+sample         +178.2 ps       port to the offset sample register
+north inputs   +80.6 ps        ``rst_n`` to a tie-break priority register
+east outputs   +120.4 ps       element enable register to its port
+=============  ==============  ==============================================
+
+Budgets
+~~~~~~~
+
+Each stage must gain its shortfall and about 20 ps for routing and sign-off:
+Q 155 ps, C and V 95 ps each, the top's loader path 130 ps. The released tile
+is 68% RVT (17,768 of 26,148 instances) and 7.2% SLVT. At SS an RVT cell is
+about a fifth slower than its LVT twin and an SLVT cell some 15% faster again,
+and the three share one footprint, so a threshold change costs no area.
+Synthesis at 1.000 ns with RVT barred and at high effort met the period by its
+layout estimate with 14 ps to spare, against 0 ps at 1.176 ns for the released
+netlist, and was 2% smaller (3,030 um\ :sup:`2` for 3,086). The budgets of the
+grade are therefore:
+
+===================  ==================================  ====================
+Quantity             Budget                              Bar
+===================  ==================================  ====================
+Stage Q gain         155 ps, by LVT for RVT and SLVT     one cycle
+Stage C gain         95 ps, by the same                  one cycle
+Stage V gain         95 ps, by the same                  one cycle
+SLVT, tile           at most 4,700 instances (18%)       28%, about 7,300
+Cell area, tile      3,469 to 3,604 um\ :sup:`2`         51 to 53% of the L
+Upsizing and hold    at most 45 um\ :sup:`2` over the    53% of the L
+buffers              released tile's 3,560
+===================  ==================================  ====================
+
+Every stage fits these budgets by threshold and sizing, so no stage is
+restructured. The selection loop stays one cycle, the RTL of both levels is
+unchanged apart from the sequencer's counts, and the reference model holds as
+released.
+
+Tile port budgets at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's port budgets are the requirements' and stay absolute. The tile's
+budgets are derived again from the top at 1.000 ns and set in the grade's tile
+constraints.
+
+==============  ========  ========  ==========================================
+Ports           850 MHz   1 GHz     Inside the tile at 1 GHz
+                outside   outside
+==============  ========  ========  ==========================================
+``sample``      650 ps    600 ps    1000 - 600 - 35 = 365 ps to S0; the top
+                                    needs about 360 ps with derates and skew
+north inputs    500 ps    400 ps    1000 - 400 - 35 = 565 ps; the loader and
+                                    sequencer need about 250 ps outside
+east outputs    600 ps    600 ps    365 ps, of which clock-to-output and the
+                                    pin buffer use about 100 ps
+scan, func      470 ps    400 ps    40% of sclk, as at 850 MHz
+scan, shift     4,000 ps  4,000 ps  tclk is 10 ns in both grades
+==============  ========  ========  ==========================================
+
+With 500 ps outside, ``rst_n`` and ``coef_swap``, which fan out to every flop
+and to the whole bank, would keep 465 ps inside. On the released tile they
+needed 484 ps (slack +80.6 ps at 565 ps), so the north budget moves 100 ps to
+the tile.
+
+Sequencer counts
+~~~~~~~~~~~~~~~~
+
+The sequencer counts sclk cycles, so the grade keeps the PMIC timing of the
+850 MHz release in time with counts of its own. The grade's design description
+lists a copy of the sequencer module with these counts, which make generates
+from the shared module.
+
+===============  =====================  =====================
+Count            850 MHz                1 GHz
+===============  =====================  =====================
+OFF_CYCLES       2048 (2.41 us)         2400 (2.40 us)
+SETTLE_CYCLES    512 (0.60 us)          600 (0.60 us)
+===============  =====================  =====================
+
+The crossing bounds between sclk and pclk, and those of ``srst_n``,
+``pmic_dem_good`` and ``pmic_dem_en``, are one sclk period, 1000 ps in this
+grade.
