@@ -13,6 +13,20 @@ dem_tile,setup_slack_ns,0.048079
 dem_tile,synth_cells,22778
 dem_tile,timed_endpoints,10974
 dem_tile,wire_length_um,215796
+dem_tile_g1000,bench_latency_cycles,4
+dem_tile_g1000,bench_samples_per_cycle,1
+dem_tile_g1000,cell_area_um2,3443.46
+dem_tile_g1000,core_area_um2,9069.93
+dem_tile_g1000,die_area_um2,9069.93
+dem_tile_g1000,excepted_endpoints,0
+dem_tile_g1000,exceptions,1
+dem_tile_g1000,hold_slack_ns,0.004214
+dem_tile_g1000,period_ns,1
+dem_tile_g1000,power_mw,16.2211
+dem_tile_g1000,setup_slack_ns,0.037209
+dem_tile_g1000,synth_cells,22257
+dem_tile_g1000,timed_endpoints,10974
+dem_tile_g1000,wire_length_um,210993
 dem_top,bench_latency_cycles,6
 dem_top,bench_samples_per_cycle,8
 dem_top,bench_workload_from_ns,4348

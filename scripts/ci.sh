@@ -48,6 +48,14 @@ step notch_bad_input make check-notch-bad
 # the floorplan check must catch each bad floorplan
 step floorplan_bad_input make check-floorplan-bad
 
+# the 1 GHz grade: the tile's function at 1.000 ns, its flow through global placement with the
+# equivalence proof and floorplan check, the top's synthesis, and the constraints before routing
+step tile_function_g1000 signoff run signoff/dem_tile_g1000.toml --only lock,design,bench --out "$out/tile_function_g1000"
+step tile_flow_g1000 make GRADE=g1000 ci-flow
+step top_synthesis_g1000 make GRADE=g1000 synth-top
+step tile_early_g1000 signoff run signoff/dem_tile_g1000.toml --early build/g1000/dem_tile/place_global.def --out "$out/tile_early_g1000"
+step top_early_g1000 signoff run signoff/dem_top_g1000.toml --early build/g1000/dem_top/synth.v --out "$out/top_early_g1000"
+
 echo
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
