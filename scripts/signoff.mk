@@ -3,7 +3,11 @@
 SIGNOFF_JOBS ?= 6
 FLAT := $(BUILD)/flat
 FLAT_MODES := func:SS func:FF shift:SS shift:FF tiles_off:SS tiles_off:FF
-FLAT_ENV = FLAT_CONSTRAINTS=$(TOP_CONSTRAINTS) FLAT_TILE_RUN=$(BUILD)/signoff/dem_tile FLAT_TOP_RUN=$(BUILD)/signoff/dem_top
+# Sign-off writes each configuration's run under build/signoff, where the top's check of its
+# hardened tile finds the tile's run
+SIGNOFF_TILE_RUN := build/signoff/dem_tile$(GRADE_SUFFIX)
+SIGNOFF_TOP_RUN := build/signoff/dem_top$(GRADE_SUFFIX)
+FLAT_ENV = FLAT_CONSTRAINTS=$(TOP_CONSTRAINTS) FLAT_TILE_RUN=$(SIGNOFF_TILE_RUN) FLAT_TOP_RUN=$(SIGNOFF_TOP_RUN)
 
 .PHONY: signoff signoff-grade signoff-tile signoff-top own-checks flat-timing flat-timing-bad ir-maps ir-maps-bad
 
@@ -15,10 +19,10 @@ signoff:
 signoff-grade: signoff-tile signoff-top own-checks
 
 signoff-tile: tile
-	signoff run signoff/dem_tile$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dem_tile
+	signoff run signoff/dem_tile$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS)
 
 signoff-top: signoff-tile top
-	signoff run signoff/dem_top$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dem_top
+	signoff run signoff/dem_top$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS)
 
 own-checks: signoff-top
 	$(MAKE) flat-timing flat-timing-bad ir-maps ir-maps-bad scan-shift-top-xprop scan-shift-top-bad scan-shift-tile scan-shift-tile-bad check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad \
@@ -47,15 +51,15 @@ flat-timing-bad:
 
 # IR drop of each rail through both levels at 1.25 times the peak workload, and maps of it
 ir-maps:
-	python3 scripts/ir_maps.py --tile $(BUILD)/signoff/dem_tile --top $(BUILD)/signoff/dem_top --maps $(BUILD)/ir_maps
+	python3 scripts/ir_maps.py --tile $(SIGNOFF_TILE_RUN) --top $(SIGNOFF_TOP_RUN) --maps $(BUILD)/ir_maps
 
 # The same with the top's VDD pulled 25 mV lower everywhere must fail
 ir-maps-bad:
 	@rm -rf $(BUILD)/ir_maps_bad && mkdir -p $(BUILD)/ir_maps_bad/ir
-	@cp $(BUILD)/signoff/dem_top/ir/VDD_DEM.voltage.csv $(BUILD)/signoff/dem_top/ir/VSS.voltage.csv $(BUILD)/ir_maps_bad/ir/
+	@cp $(SIGNOFF_TOP_RUN)/ir/VDD_DEM.voltage.csv $(SIGNOFF_TOP_RUN)/ir/VSS.voltage.csv $(BUILD)/ir_maps_bad/ir/
 	@awk -F, 'BEGIN { OFS = "," } NR == 1 { print; next } { $$NF = sprintf("%.6f", $$NF - 0.025); print }' \
-	    $(BUILD)/signoff/dem_top/ir/VDD.voltage.csv > $(BUILD)/ir_maps_bad/ir/VDD.voltage.csv
-	@if python3 scripts/ir_maps.py --tile $(BUILD)/signoff/dem_tile --top $(BUILD)/ir_maps_bad \
+	    $(SIGNOFF_TOP_RUN)/ir/VDD.voltage.csv > $(BUILD)/ir_maps_bad/ir/VDD.voltage.csv
+	@if python3 scripts/ir_maps.py --tile $(SIGNOFF_TILE_RUN) --top $(BUILD)/ir_maps_bad \
 	    --maps $(BUILD)/ir_maps_bad/maps > $(BUILD)/ir_maps_bad/report.txt 2>&1; then \
 	    cat $(BUILD)/ir_maps_bad/report.txt; echo "the IR check passed a 25 mV drop"; exit 1; fi
 	@grep -q '^VDD .* FAIL' $(BUILD)/ir_maps_bad/report.txt || { cat $(BUILD)/ir_maps_bad/report.txt; echo "the IR check failed for another reason"; exit 1; }

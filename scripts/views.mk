@@ -163,7 +163,7 @@ DOC_IMAGES := $(addprefix $(DOC_IMAGE_DIR)/,ir_VDD.png ir_VDD_DEM.png ir_VSS.png
 
 doc-images: $(TOP)/final.png scripts/ir_pictures.py | $(TOP)/final.odb $(TILE)/final.odb
 	@mkdir -p $(DOC_IMAGE_DIR)
-	python3 scripts/ir_pictures.py --tile $(BUILD)/signoff/dem_tile --top $(BUILD)/signoff/dem_top \
+	python3 scripts/ir_pictures.py --tile $(SIGNOFF_TILE_RUN) --top $(SIGNOFF_TOP_RUN) \
 	    --top-def $(TOP)/final.def --tile-def $(TILE)/final.def --bumps $(TOP)/bumps.csv --out $(DOC_IMAGE_DIR)
 	convert $(TOP)/final.png -colors 64 PNG8:$(DOC_IMAGE_DIR)/dem_top_routed.png
 	@for image in $(DOC_IMAGES); do size=$$(stat -c %s $$image); echo "$$image: $$size bytes"; \
