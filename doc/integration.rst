@@ -17,6 +17,42 @@ specification.
 The picture shows the routed top with its supply mesh hidden. It is drawn by
 ``make doc-images`` from the top's final DEF (``flow/dem_top/picture.tcl``).
 
+Speed grades
+------------
+
+The block comes in two speed grades with the same outline, pins, bump map and
+notch boxes, so that either drops into one chip floorplan. Release 1.0 is the
+850 MHz grade. The 1 GHz grade (8 GS/s over the eight channels) is built by
+``make GRADE=g1000`` into ``build/g1000/`` and differs only in what the table
+gives. Its views are the same files under ``build/g1000/views/``. Every other
+figure in these notes holds for both grades.
+
+==================================  ===========================  ===========================
+Figure                              850 MHz                      1 GHz
+==================================  ===========================  ===========================
+sclk period                         1.176 ns                     1.000 ns
+OFF_CYCLES                          2048, 2.41 us                2400, 2.40 us
+SETTLE_CYCLES                       512, 0.60 us                 600, 0.60 us
+TILE_RESET_CYCLES                   16, 19 ns                    16, 16 ns
+LATENCY_CYCLES                      8, 9.4 ns                    8, 8.0 ns
+``pmic_dem_en`` after ``srst_n``    edge 2052                    edge 2404
+POWER_REQ cleared after             within 20 sclk cycles        within 23 sclk cycles
+``presetn`` falls (two pclk edges
+and the synchronizer)
+clamps closed after                 4 sclk edges (4.7 ns), DAC   4 sclk edges (4.0 ns), DAC
+``pmic_dem_good`` falls             pins low one edge later      pins low one edge later
+bounds on the sclk crossings,       1176 ps                      1000 ps
+``srst_n``, ``pmic_dem_good`` and
+``pmic_dem_en``
+sample, DAC and APB port budgets    530 ps, 470 ps, 5 ns         530 ps, 470 ps, 5 ns
+hand-off views                      ``build/views/``             ``build/g1000/views/``
+==================================  ===========================  ===========================
+
+The port budgets are the same absolute times in both grades, so at 1 GHz the
+upconverter and the DAC keep their own shares and the block's internal paths
+carry the whole cut of 176 ps. Each grade's timing views carry its own clock
+insertion delay, so the chip must take the views of the grade it builds.
+
 Clocks
 ------
 
