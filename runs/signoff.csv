@@ -44,3 +44,20 @@ dem_top,setup_slack_ns,0.064177
 dem_top,synth_cells,7368
 dem_top,timed_endpoints,13457
 dem_top,wire_length_um,153019
+dem_top_g1000,bench_latency_cycles,6
+dem_top_g1000,bench_samples_per_cycle,8
+dem_top_g1000,bench_workload_from_ns,4268
+dem_top_g1000,bench_workload_to_ns,6268
+dem_top_g1000,cell_area_um2,1399.85
+dem_top_g1000,core_area_um2,87867.5
+dem_top_g1000,die_area_um2,87867.5
+dem_top_g1000,excepted_endpoints,10636
+dem_top_g1000,exceptions,17
+dem_top_g1000,hold_slack_ns,0.009015
+dem_top_g1000,max_delays_ns,11
+dem_top_g1000,period_ns,1
+dem_top_g1000,power_mw,132.727
+dem_top_g1000,setup_slack_ns,0.060935
+dem_top_g1000,synth_cells,7342
+dem_top_g1000,timed_endpoints,13457
+dem_top_g1000,wire_length_um,149922
