@@ -121,6 +121,20 @@ top power, with the tiles    115.41 mW            132.73 mW
 top IR drop, worst rail      0.805% (VSS)         1.052% (VSS)
 ===========================  ===================  ===================
 
+Flat timing of both levels (registers, the tiles' netlists and parasitics in
+every instance, ``make GRADE=g1000 flat-timing``):
+
+=========  ================  ================
+mode       SS setup / hold   FF setup / hold
+=========  ================  ================
+func       +36.5 / +20.8 ps  +440.8 / +4.2 ps
+shift      +8,401.8 / +20.8  +9,183.4 / +4.2
+tiles_off  +60.5 / +34.1 ps  +495.6 / +11.6 ps
+=========  ================  ================
+
+The same check with sclk cut to 600 ps failed as it must (func SS setup
+-363.5 ps).
+
 The top's sign-off counts each tile with the power of the tile's own run only
 once that run has passed on the same GDS. Its first whole run started before
 the tile's, read no tile power (2.96 mW in all) and an IR drop without the

@@ -39,4 +39,10 @@ top, ECO shift hold, port buffers   top    sign-off, PASS                 +64.2 
 make signoff, clean, f5858cf        both   sign-off, PASS at both levels  +48.1, +64.2    0         +5.3, +2.9    0         0    3,531, 1,387     closure.rst
 make signoff, clean, 8755d11        both   sign-off, PASS at both levels  +48.1, +64.2    0         +5.3, +2.9    0         0    3,531, 1,387     closure.rst
 release runs on 8755d11             both   release, PASS at both levels   +48.1, +64.2    0         +5.3, +2.9    0         0    3,531, 1,387     closure.rst
+probe, released layouts at 1 GHz    both   sign-off --only, FAIL          -127.9, -111.8  n/a       n/a           n/a       n/a  3,531, 1,387     g1000.rst
+1 GHz, no RVT, high effort          tile   sign-off, FAIL (IR 0.433%)     +37.6           0         +7.3          0         0    3,450            g1000.rst
+1 GHz, M6 pair above the notch      tile   sign-off, PASS                 +37.2           0         +4.2          0         0    3,443            g1000.rst
+1 GHz top, before the tile's run    top    sign-off, FAIL (levels)        +60.9           0         +9.0          0         0    1,400            g1000.rst
+1 GHz top with record               top    sign-off, OPEN (bench)         +60.9           0         +9.0          0         0    1,400            g1000.rst
+1 GHz flat, every mode              both   flat timing, registers         +36.5           0         +4.2          n/a       n/a  n/a              g1000.rst
 ==================================  =====  =============================  ==============  ========  ============  ========  ===  ===============  ====================
