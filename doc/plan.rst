@@ -643,6 +643,11 @@ restructured. The selection loop stays one cycle, the RTL of both levels is
 unchanged apart from the sequencer's counts, and the reference model holds as
 released.
 
+The final 1 GHz tile kept within every budget: 4,165 SLVT instances (16.4%),
+3,473 um\ :sup:`2` of cells (51.1% of the L) and 174 hold buffers, with stage Q
+at +37.2 ps at sign-off and stages C and V further ahead (run record 1 GHz
+grade).
+
 Tile port budgets at 1 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
