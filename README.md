@@ -1,37 +1,60 @@
 # Kumamoto-DEM
 
 Kumamoto-DEM is the spectral-shaping dynamic element matching encoder of an
-eight-channel base-station transmit DAC, in ASAP7 at 850 MHz. Each channel is a
-hardened tile, `dem_tile`, that turns one 16-bit sample per cycle into fifteen
-unary element enables and twelve binary LSBs. It chooses the elements by a
-ten-tap FIR of each element's usage error, so that the mismatch noise is
-notched away from up to four carriers. Eight tiles sit under the always-on top,
-`dem_top`, which holds the APB slave, the always-on coefficient store, the
-power sequencer of the switched VDD_DEM rail and the output clamps. The block
-moves 8 x 850 MS/s = 6.8 GS/s.
+eight-channel base-station transmit DAC, in ASAP7. Each channel is a hardened
+tile, `dem_tile`, that turns one 16-bit sample per cycle into fifteen unary
+element enables and twelve binary LSBs. It chooses the elements by a ten-tap
+FIR of each element's usage error, so that the mismatch noise is notched away
+from up to four carriers. Eight tiles sit under the always-on top, `dem_top`,
+which holds the APB slave, the always-on coefficient store, the power
+sequencer of the switched VDD_DEM rail and the output clamps.
+
+The block comes in two speed grades with the same outline, pins, bump map and
+notch boxes: 850 MHz (6.8 GS/s over the eight channels), released as 1.0, and
+1 GHz (8 GS/s), built by `make GRADE=g1000` into `build/g1000/`.
 
 ![One routed tile: the L-shaped outline with its southeast notch](doc/images/dem_tile_routed.png)
 
-The specification is `doc/plan.rst`, the ports and registers are in
-`doc/interface.rst`, the design review table is `doc/design_review.rst`, and
-integration notes, with the hand-off views, are in `doc/integration.rst`.
+The specification is `doc/plan.rst` (section 1 GHz speed grade for the fast
+grade's budgets), the ports and registers are in `doc/interface.rst`, the
+design review table is `doc/design_review.rst`, and integration notes, with
+the hand-off views and what differs between the grades, are in
+`doc/integration.rst`.
 
 ## Status
 
-This is **release 1.0**, built from the sources of commit `8755d11`. Later
-commits change documents only. The design is **signed off** at both levels.
+This is **release 1.1**, built from the sources of commit `47483c5`. Later
+commits change documents, run records and the probe configurations only.
 `make signoff` on a fresh checkout of that commit, with an empty `build/`,
-rebuilt both levels to GDS, and both whole sign-off runs gave SIGNOFF PASS
-with their record rows compared. Every check of the project's own passed and
-failed on its bad input as it must. `signoff run --release` then passed at
-both levels on the same layouts. The figures below are from that run, and equal
-those of a clean run of the earlier commit `f5858cf`, whose layout sources are
-the same.
+rebuilt both grades from synthesis to GDS and ran the whole sign-off of all
+four configurations, each with its record rows compared, and every check of
+the project's own at both grades, each also on its bad input, all of which
+passed. `signoff run --release` was then run on each configuration in a run of
+its own: `dem_top_g1000` on the clean build, the other three on layouts of the
+same sources built beforehand, whose figures the clean run reproduced
+exactly.
 
-| level | whole sign-off run | verdict |
+| configuration | grade | verdict of the whole sign-off run |
 |---|---|---|
-| `dem_tile` | every check, every mode at SS and FF | SIGNOFF PASS (28 passed, record included), and with `--release` SIGNOFF PASS (28 passed) |
-| `dem_top` | every check, every mode at SS and FF | SIGNOFF PASS (30 passed, record included), and with `--release` SIGNOFF PASS (30 passed) |
+| `dem_tile` | 850 MHz | SIGNOFF PASS (28 passed), and with `--release` SIGNOFF PASS (28 passed) |
+| `dem_top` | 850 MHz | SIGNOFF PASS (30 passed), and with `--release` SIGNOFF PASS (30 passed) |
+| `dem_tile_g1000` | 1 GHz | SIGNOFF PASS (28 passed), and with `--release` SIGNOFF PASS (28 passed) |
+| `dem_top_g1000` | 1 GHz | SIGNOFF OPEN (26 passed; open: bench, coverage, mutants, gatesim), and with `--release` SIGNOFF FAIL (26 passed; the same four checks fail, since a release allows no open item) |
+
+The 850 MHz grade is release 1.0 as built: its sources, constraints,
+configurations and record rows are unchanged, and its figures below equal
+those of release 1.0. The 1 GHz tile is **signed off**. The 1 GHz top passes
+every layout, timing and power check, but is **not signed off**: the locked
+top bench counts the 850 MHz sequencer's 2048 and 512 sclk cycles, while the
+grade counts 2400 and 600 so that the PMIC keeps its 2.4 us off time and
+0.6 us settling time. The bench's srst and pmic runs therefore fail on the
+grade, and with them the gate-level runs, coverage and mutants, which need
+every run to pass. These four checks stand in `tb/pending` with their figures
+and causes, and the verdict is SIGNOFF OPEN. The power-off simulation of the
+grade's final netlists at 1.000 ns checks the grade's sequencer timing in
+their place.
+
+### 850 MHz (release 1.0)
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -47,29 +70,68 @@ the same.
 | IR drop at 1.25 x peak | 3% on VDD, VDD_DEM and VSS | VDD 0.78%, VDD_DEM 1.12%, VSS 1.35% (top and tile drops added, x 1.25) | `make ir-maps` |
 | IR drop, tile share | 0.4% | 0.273% | tile sign-off |
 | IR drop, top share | 2.0% | VDD 0.626%, VDD_DEM 0.633%, VSS 0.805% | top sign-off |
+| power at the workload | none given | tile 14.11 mW, top with its tiles 115.41 mW | whole sign-off runs |
 | clamps with VDD_DEM off | no top output or always-on flop unknown | pass on the RTL and on the final netlists | `make check-clamps`, `make power-netlist-checks` |
+| final netlists equal to the RTL | every compare point proved | tile 63 of 63, top 644 of 644 | `make equiv-final` |
 | tile instances | 26,000 planned, 52,000 ceiling | 26,148 placed | runs/sizing.rst |
 | top instances, own | 12,000 planned, 24,000 ceiling | 10,269 placed | runs/closure.rst |
 | all instances | about 220,000 | 219,453 placed | runs/sizing.rst |
 | coefficient store | under 2,000 bits | 1,088 bits (L = 10) | doc/plan.rst |
 
-The figures come from the clean run of commit `8755d11` and its release runs. `runs/signoff.csv` holds each level's recorded sign-off figures,
-and `runs/closure.rst` records the runs that moved the design to ten taps.
+### 1 GHz
+
+| target | limit | measured | run |
+|---|---|---|---|
+| sclk, setup | 1.000 ns at SS, 5% OCV, 35 ps | tile +37.2 ps, top +60.9 ps, flat +36.5 ps | whole sign-off runs, `make GRADE=g1000 flat-timing` |
+| hold | 0 at FF, 8 ps uncertainty | tile +4.2 ps, top +9.0 ps (shift; +11.9 ps in func), flat +4.2 ps, every mode | whole sign-off runs, flat timing |
+| scan shift (tclk 10 ns), scan_en timed | 0 at SS and FF | tile setup +5,557 ps, flat +8,401.8 ps | whole sign-off runs, flat timing |
+| throughput | 1 sample per cycle per tile, 8 at the top | 1.000 and 8.000 | bench runs `workload` |
+| sample to enable latency | at most 8 cycles, identical in every tile | 6 cycles in every channel | top bench run `workload` |
+| SLVT share | at most 28% of instances | tile 16.42%, top's own cells 1.94%, design 15.74% | `make GRADE=g1000 check-slvt` |
+| tile utilization | 52% of the L (51 to 53%) | 51.1% (3,473 um2) | `make GRADE=g1000 check-floorplan` |
+| tile outline, top die | as at 850 MHz | 116.640 x 77.760 um; 516.564 x 170.100 um | sign-off goals |
+| IR drop at 1.25 x peak | 3% on VDD, VDD_DEM and VSS | VDD 0.94%, VDD_DEM 1.26%, VSS 1.70% | `make GRADE=g1000 ir-maps` |
+| IR drop, tile share | 0.4% | 0.305% | tile sign-off |
+| IR drop, top share | 2.0% | VDD 0.754%, VDD_DEM 0.700%, VSS 1.052% | top sign-off, `ir-maps` |
+| power at the workload | none given | tile 16.22 mW, top with its tiles 132.73 mW | whole sign-off runs |
+| power-off, reset, clamps at 1.000 ns | no top output or always-on flop unknown | pass on the final netlists | `make GRADE=g1000 power-netlist-checks` |
+| final netlists equal to the RTL | every compare point proved | tile 63 of 63, top 644 of 644 | `make GRADE=g1000 equiv-final` |
+| hold buffers | none given | tile 174, top's own 342 (850 MHz: 153 and 267) | final netlists |
+| all instances | about 220,000 | 212,894 placed (tile 25,362, top's own 9,998) | `check-slvt` |
+
+The figures come from the clean run of commit `47483c5`, and equal those of
+the runs that recorded them. `runs/signoff.csv` holds each configuration's recorded sign-off
+figures, `runs/g1000.rst` records the 1 GHz grade's runs, and
+`runs/closure.rst` those of release 1.0.
 
 Known limits of the checks:
 
 - Sign-off reads the kit's DRC deck on a sample of the 10 um windows of each
-  level (36 of 96 on the tile), so the whole die has not been read by the deck.
+  level (36 of 96 on the tile, 188 of 936 on the top), so the whole die has
+  not been read by the deck.
+- Sign-off's own equivalence check of the tile (`rtl`) proves all but 915 of
+  its 6,555 compare points. The filter sums rest on 20,000 random cycles.
+  `make equiv-final` stands in: it proves the final layout netlists of both
+  levels and both grades against their RTL, with every point proved (63
+  word-level points for the tile, 644 for the top with the tiles cut at their
+  pins), and fails on a copy with one gate changed. At the top it runs with the
+  control rule off, because three clocks meet in the clock muxes, so glitches
+  on clocks and resets are not looked for there, and `scan_out` is left out at
+  both levels.
+- The 1 GHz top is open on four checks, all from the locked top bench's
+  850 MHz sequencer counts (see Status and `tb/pending`).
 - The asynchronous assertion of the internal resets is listed as a crossing of
   scheme other with its reason, which sign-off accepts without verifying.
 - Three mutants of sign-off's draw survive the benches (one at the tile, two
   at the top) because no input at that level shows them. `make
   check-mutant-proofs` stands in: an exhaustive run over every rotation for
   the two tie-break mutants, and a proof on the sequencer that hides the tile
-  reset bit at the top (doc/design_review.rst).
+  reset bit at the top (doc/design_review.rst). The 1 GHz tile has the same
+  survivor as the 850 MHz tile; the 1 GHz top's mutants do not run (above).
 - The power-off, reset and clamp simulations are zero-delay. The power-off
   bench drops the rail 10 ns after `pmic_dem_good` falls, the least warning
-  that the integration notes allow.
+  that the integration notes allow. The clamp bench's shift run stays on the
+  RTL, since the layout makes the DAC registers scan flops.
 - Ten taps give one wide notch over the four carriers of a set, not four
   narrow ones. The notch check holds every carrier 4 dB below the mean error
   level, a bound of our own, since the requirements give no depth.
@@ -90,8 +152,9 @@ which also says which tool runs each step. Nothing is fetched from outside.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile through global placement and scan stitching with its equivalence proof and floorplan check, the top's synthesis, the early sign-off checks of both levels, the reset and clamp simulations, the notch response of the coefficients, and the floorplan check on its bad inputs |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, then flat timing, IR maps, the scan shift simulations, the floorplan checks, the power-off and reset simulations on the final netlists and the other own checks, each with its bad input |
+| `bash .ci/run` | the landing checks: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile through global placement and scan stitching with its equivalence proof and floorplan check, the top's synthesis, the early sign-off checks of both levels, the reset and clamp simulations, the notch response of the coefficients, and the floorplan check on its bad inputs; for the 1 GHz grade the tile's function, its flow through global placement, the top's synthesis and the early checks |
+| `make signoff` | both grades, one after the other: both levels from a clean checkout to GDS, the whole sign-off of each, then flat timing, IR maps, the scan shift simulations, the floorplan checks, the equivalence proofs of the final netlists, the power-off, reset and clamp simulations on the final netlists and the other own checks, each with its bad input |
+| `make GRADE=g1000 TARGET` | any target below for the 1 GHz grade, in `build/g1000/` |
 | `make views` | the hand-off views of both levels under `build/views/`, each read back: LEF, GDS, Liberty at SS, TT and FF, netlist, SPEF of each corner, SDC of each mode, and the UPF |
 | `make doc-images`, `make doc-tables` | the IR maps and layout picture of the integration notes, and their notch and bump tables |
 | `make tile` | the tile through GDS, abstract and timing views |
@@ -104,16 +167,16 @@ when the content of its inputs changes.
 
 | folder | content |
 |---|---|
-| `rtl/` | Verilog of both levels, one module per file; `rtl/sim/` holds simulation models of the kit cells that the RTL instantiates |
+| `rtl/` | Verilog of both levels, one module per file; `rtl/g1000/` holds the 1 GHz grade's sequencer, generated by make, and `rtl/sim/` simulation models of the kit cells that the RTL instantiates |
 | `model/` | cycle-accurate reference model of one tile |
-| `tb/` | self-checking testbenches of both levels, and the benches of the reset, clamp and power-off simulations |
-| `constraints/` | SDC by level and mode |
-| `flow/` | the Tcl flow library and the scripts of each block |
+| `tb/` | self-checking testbenches of both levels, the benches of the reset, clamp and power-off simulations, and the list of open items (`tb/pending`) |
+| `constraints/` | SDC by level and mode, with `_g1000` folders for the 1 GHz grade |
+| `flow/` | the Tcl flow library and the scripts of each block; `g1000.tcl` runs them for the 1 GHz grade |
 | `tools/` | tool settings, the synthesis script and the make include |
 | `scripts/` | the project's own checks, the view and picture generators, the GDS merge and the CI script |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of both grades and the locked limits |
 | `designs/` | design descriptions for sign-off |
 | `upf/` | power intent |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | table of runs and their records |
+| `runs/` | table of runs and their records; `runs/probe/` the configurations that timed the released layouts at 1 GHz |
 | `tests/` | bad inputs of the project's own checks, and the mutant proofs |
