@@ -149,3 +149,16 @@ share stays under its budget of 18%.
 What failed or went unchecked is listed in the README's known limits. The
 locked top bench expects the 850 MHz sequencer counts, so its srst and pmic
 runs fail on the grade and stand in ``tb/pending``.
+
+Release 1.1
+-----------
+
+``make signoff`` on a fresh checkout of commit 47483c5 (empty ``build/``, 125
+minutes) rebuilt both grades and gave SIGNOFF PASS for dem_tile (28 passed),
+dem_top (30) and dem_tile_g1000 (28), each with its record rows compared, and
+SIGNOFF OPEN for dem_top_g1000 (26 passed, open: bench, coverage, mutants,
+gatesim). Every own check of both grades passed and caught its bad input, and
+every figure above came out equal. With ``--release``, each in a run of its
+own, the first three passed, and dem_top_g1000 failed on its four open checks,
+since a release allows none.
+
