@@ -9,18 +9,11 @@ ifneq ($(GRADE),)
 BUILD ?= build/$(GRADE)
 endif
 
-include tools/tools.mk
+# The grade's flow settings, which every stage script reads through its setup
+FLOW_GRADE := flow/grade$(GRADE_SUFFIX).tcl
+export FLOW_GRADE
 
-# The 1 GHz grade's sequencer is the shared module with the counts that give the same off and
-# settle times as at 850 MHz (2.4 us and 0.6 us). The copy is committed, since the design
-# description lists it, and remade here when the shared module changes.
-rtl/g1000/dem_power_seq.v: rtl/dem_power_seq.v
-	@mkdir -p $(@D)
-	sed -e '1i // Generated from rtl/dem_power_seq.v by make: counts for sclk at 1 GHz' \
-	    -e 's/parameter OFF_CYCLES = 2048,/parameter OFF_CYCLES = 2400,/' \
-	    -e 's/parameter SETTLE_CYCLES = 512,/parameter SETTLE_CYCLES = 600,/' $< > $@.new
-	grep -q 'OFF_CYCLES = 2400,' $@.new && grep -q 'SETTLE_CYCLES = 600,' $@.new
-	mv $@.new $@
+include tools/tools.mk
 include scripts/own_checks.mk
 include scripts/notch.mk
 include tests/mutants/mutants.mk
@@ -44,11 +37,16 @@ SCLK_PERIOD_NS := $(shell python3 -c 'import json, sys; print([c["period_ns"] fo
 SCLK_PERIOD_PS := $(shell python3 -c 'import sys; print(round(1000 * float(sys.argv[1])))' $(SCLK_PERIOD_NS))
 TILE_RTL := $(call design_files,$(TILE_DESIGN))
 TOP_RTL := $(if $(wildcard $(TOP_DESIGN)),$(call design_files,$(TOP_DESIGN)))
+# Macros that the grade's design description sets for the RTL (the sequencer's counts), passed to
+# synthesis, equivalence and the own simulations
+RTL_DEFINES := $(if $(wildcard $(TOP_DESIGN)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' $(TOP_DESIGN)))
 
-# Content stamp: the list of input sums, rewritten only when one of them changes
+# Content stamp: the list of input sums and any settings of the target (STAMP_SETTINGS),
+# rewritten only when one of them changes
 define content_stamp
 @mkdir -p $(@D)
 @sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+$(if $(STAMP_SETTINGS),@echo 'settings: $(STAMP_SETTINGS)' >> $@.new)
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -67,6 +65,7 @@ TILE_SETUP := flow/dem_tile/setup.tcl $(FLOW_LIB) $(TILE_SDC) $(wildcard tools/h
 # Synthesis
 synth-tile: $(TILE)/synth.v
 
+$(TILE)/synth.stamp $(TOP)/synth.stamp: STAMP_SETTINGS = $(SYNTH_GRADE) $(RTL_DEFINES)
 $(TILE)/synth.stamp: FORCE $(TILE_RTL) $(TILE_DESIGN) $(SYNTH_INPUTS) $(TILE_SDC)
 	$(content_stamp)
 

@@ -19,10 +19,14 @@
     "rtl/dem_coef_store.v",
     "rtl/dem_apb_slave.v",
     "rtl/dem_coef_loader.v",
-    "rtl/g1000/dem_power_seq.v",
+    "rtl/dem_power_seq.v",
     "rtl/dem_top.v"
   ],
   "inc": [],
+  "defines": [
+    "DEM_OFF_CYCLES=2400",
+    "DEM_SETTLE_CYCLES=600"
+  ],
   "clocks": [
     {
       "port": "sclk",
@@ -61,6 +65,10 @@
     ],
     "inc": [
       "tb"
+    ],
+    "defines": [
+      "BENCH_OFF_CYCLES=2400",
+      "BENCH_SETTLE_CYCLES=600"
     ],
     "data": [],
     "seconds": 40,

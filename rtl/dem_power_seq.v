@@ -4,9 +4,18 @@
 // An abandoned power-up load stops in LOAD_HOLD with the clamps closed until power-down.
 // Power-down closes the clamps, resets and stops the tiles and lowers the enable. Every state
 // after good was seen watches it, and a fall goes straight to OFF_WAIT with a fault lock.
+// Off and settle counts: 2.4 us and 0.6 us of sclk at 850 MHz. A faster speed grade defines its
+// own counts in its design description, so that the PMIC sees the same times.
+`ifndef DEM_OFF_CYCLES
+`define DEM_OFF_CYCLES 2048
+`endif
+`ifndef DEM_SETTLE_CYCLES
+`define DEM_SETTLE_CYCLES 512
+`endif
+
 module dem_power_seq #(
-    parameter OFF_CYCLES = 2048,
-    parameter SETTLE_CYCLES = 512,
+    parameter OFF_CYCLES = `DEM_OFF_CYCLES,
+    parameter SETTLE_CYCLES = `DEM_SETTLE_CYCLES,
     parameter TILE_RESET_CYCLES = 16,
     parameter LATENCY_CYCLES = 8
 ) (

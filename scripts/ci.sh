@@ -48,9 +48,11 @@ step notch_bad_input make check-notch-bad
 # the floorplan check must catch each bad floorplan
 step floorplan_bad_input make check-floorplan-bad
 
-# the 1 GHz grade: the tile's function at 1.000 ns, its flow through global placement with the
-# equivalence proof and floorplan check, the top's synthesis, and the constraints before routing
+# the 1 GHz grade: the function of both levels at 1.000 ns with the grade's sequencer counts, the
+# tile's flow through global placement with the equivalence proof and floorplan check, the top's
+# synthesis, and the constraints before routing
 step tile_function_g1000 signoff run signoff/dem_tile_g1000.toml --only lock,design,bench --out "$out/tile_function_g1000"
+step top_function_g1000 signoff run signoff/dem_top_g1000.toml --only design,bench --out "$out/top_function_g1000"
 step tile_flow_g1000 make GRADE=g1000 ci-flow
 step top_synthesis_g1000 make GRADE=g1000 synth-top
 step tile_early_g1000 signoff run signoff/dem_tile_g1000.toml --early build/g1000/dem_tile/place_global.def --out "$out/tile_early_g1000"

@@ -1,5 +1,13 @@
 `timescale 1ns / 1ps
 
+// Sequencer counts of the design under test, which a speed grade's design description sets
+`ifndef BENCH_OFF_CYCLES
+`define BENCH_OFF_CYCLES 2048
+`endif
+`ifndef BENCH_SETTLE_CYCLES
+`define BENCH_SETTLE_CYCLES 512
+`endif
+
 // Self-checking testbench of dem_top against eight tile models
 module dem_top_tb;
 
@@ -24,8 +32,8 @@ module dem_top_tb;
     localparam logic [3:0] ST_POWER_DOWN = 4'd9;
 
     // Sequencer counts and reset lengths
-    localparam int OFF_CYCLES = 2048;
-    localparam int SETTLE_CYCLES = 512;
+    localparam int OFF_CYCLES = `BENCH_OFF_CYCLES;
+    localparam int SETTLE_CYCLES = `BENCH_SETTLE_CYCLES;
     localparam int TILE_RESET_CYCLES = 16;
     localparam int LATENCY_CYCLES = 8;
     localparam int SRST_MINIMUM = 4;
