@@ -1,4 +1,6 @@
 # Synthesis of one level: gatesyn tools/synth.tcl TOP OUT SDC BLACKBOXES RTL...
+# A speed grade's settings and the design's macros come in SYNTH_DONT_USE, SYNTH_EFFORT and
+# SYNTH_DEFINES.
 
 lassign $argv top out sdc blackboxes
 set sources [lrange $argv 4 end]
@@ -22,7 +24,11 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1
 
 # DFFHQx4 has no scan twin and the scan flops come from the flow. The x1p and xp drives are
 # barred as in the kit's own flow, and the layout bars them too.
-set_dont_use {DFFHQx4* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+set barred {DFFHQx4* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+if {[info exists ::env(SYNTH_DONT_USE)]} {
+    lappend barred {*}$::env(SYNTH_DONT_USE)
+}
+set_dont_use $barred
 
 # Registers stay by name and polarity, so that the layout can be proved against the RTL
 set_register_policy keep
@@ -31,11 +37,19 @@ set_design_rules -same_polarity
 
 set boxes {}
 foreach box $blackboxes { lappend boxes -blackbox $box }
-read_rtl -top $top {*}$boxes {*}$sources
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top $top {*}$boxes {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 file mkdir $out
-synthesize -stages $out/stages
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages $out/stages
 report_results
 report_cell_usage > $out/synth_cells.txt
 report_checks -path_count 5 > $out/synth_paths.txt

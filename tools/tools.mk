@@ -12,20 +12,23 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-# Synthesis: tools/synth.tcl TOP OUT SDC BLACKBOXES FILES..
+# Synthesis: tools/synth.tcl TOP OUT SDC BLACKBOXES FILES.., with the design's macros
 SYNTH_THREADS ?= 8
-SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth$(GRADE_SUFFIX).tcl
-# A speed grade's script wraps the shared one
-SYNTH_INPUTS = tools/synth.tcl $(if $(GRADE),tools/synth_$(GRADE).tcl)
+SYNTH = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DEFINES='$(RTL_DEFINES)' $(SYNTH_GRADE) gatesyn tools/synth.tcl
+SYNTH_INPUTS = tools/synth.tcl
+
+# The 1 GHz grade bars RVT, which is about a fifth slower than LVT at SS, because every stage of
+# the selector loop needs the faster cells there. It also maps at high effort.
+SYNTH_GRADE_g1000 = SYNTH_DONT_USE="*_ASAP7_75t_R" SYNTH_EFFORT=high
+SYNTH_GRADE = $(SYNTH_GRADE_$(GRADE))
 # An SDC line that synthesis cannot run is only a warning there; the flow stops on it.
 SYNTH_LOG_CHECK = ! grep -n 'SDC-00[0-9]'
 
 # Place and route: runs one Tcl file and exits; hooks with its own commands come from tools/hooks
 PNR_THREADS ?= 4
 PNR = FLOW_HOOKS=tools/hooks laypnr -exit -no_splash -threads $(PNR_THREADS)
-# $(call FLOW_RUN,script) runs one flow script; a speed grade runs it through flow/GRADE.tcl
-FLOW_GRADE = $(if $(GRADE),flow/$(GRADE).tcl)
-FLOW_RUN = $(if $(GRADE),FLOW_SCRIPT=$(1) $(PNR) $(FLOW_GRADE),$(PNR) $(1))
+# $(call FLOW_RUN,script) runs one flow script
+FLOW_RUN = $(PNR) $(1)
 # A constraint whose object is missing is only a warning there; the flow stops on it.
 PNR_LOG_CHECK = ! grep -n -E 'STA-03[0-9][0-9]\] .* not found'
 
@@ -44,7 +47,7 @@ EQUIV_JOB = tools/equiv_job.yaml
 EQUIV_THREADS ?= 6
 define EQUIV_SETUP
 rm -rf $(5) && mkdir -p $(5)/in
-gatesyn ref --top $(1) $(addprefix --lib ,$(SS_LIBS)) $(addprefix --blackbox ,$(8)) --remove-port scan_out \
+gatesyn ref --top $(1) $(addprefix --lib ,$(SS_LIBS)) $(addprefix --blackbox ,$(8)) --remove-port scan_out $(addprefix -D,$(RTL_DEFINES)) \
     --findings $(5)/in/ref.findings -o $(5)/in/ref.v $(2) > $(5)/ref.log 2>&1 || { tail -5 $(5)/ref.log; exit 1; }
 python3 tools/drop_outputs.py $(3) $(5)/in/netlist.v scan_out
 cp -r $(4) $(5)/in/stages
@@ -73,8 +76,9 @@ cd $(5) && { eqcheck --config job.yaml > equiv.log 2>&1; echo $$? > exit_status;
 endef
 EQUIV_VERDICT = python3 tools/equiv_verdict.py
 
-# Four-state runs of the project's own benches: registers and undriven inputs start unknown.
+# Four-state runs of the project's own benches, with the design's macros: registers and undriven
+# inputs start unknown.
 # $(call SIM_FOUR_STATE,bench top,files,cache folder,plusargs)
 SIM_THREADS ?= 2
 SIM_FOUR_STATE = $(SIM) sim --top $(1) --timescale 1ns/1ps --threads $(SIM_THREADS) \
-    --build-threads $(SIM_THREADS) --cache $(3) --seed 1 $(2) $(4)
+    --build-threads $(SIM_THREADS) --cache $(3) --seed 1 $(addprefix -D,$(RTL_DEFINES)) $(2) $(4)
