@@ -1,6 +1,8 @@
 # Sign-off of both levels from a clean checkout, and the project's own checks beside it
 
 SIGNOFF_JOBS ?= 6
+# Further flags of the whole runs, such as --release
+SIGNOFF_FLAGS ?=
 FLAT := $(BUILD)/flat
 FLAT_MODES := func:SS func:FF shift:SS shift:FF tiles_off:SS tiles_off:FF
 # Sign-off writes each configuration's run under build/signoff, where the top's check of its
@@ -19,10 +21,10 @@ signoff:
 signoff-grade: signoff-tile signoff-top own-checks
 
 signoff-tile: tile
-	signoff run signoff/dem_tile$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/dem_tile$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-tile top
-	signoff run signoff/dem_top$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/dem_top$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-checks: signoff-top
 	$(MAKE) flat-timing flat-timing-bad ir-maps ir-maps-bad scan-shift-top-xprop scan-shift-top-bad scan-shift-tile scan-shift-tile-bad check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad \

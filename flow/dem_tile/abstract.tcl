@@ -1,7 +1,7 @@
 # Abstract of the final tile for the top, and its functional constraints
 
 set start final
-set sdc constraints/dem_tile/func.sdc
+set sdc_mode func
 set ::clock_tree_built 1
 source flow/dem_tile/setup.tcl
 write_abstract_lef -bloat_occupied_layers $build/dem_tile.lef

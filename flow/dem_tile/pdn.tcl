@@ -14,6 +14,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+
+# The rows between the notch's top (38.88 um) and the next M6 pair (43.71 um) are fed through M5
+# alone. That is enough at 850 MHz, but at 1 GHz a clock leaf buffer there saw 0.43% of drop on
+# VSS against the tile's 0.4%, so the 1 GHz grade adds one pair at 39.5 um.
+if {$tile_notch_m6_offset ne ""} {
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
+        -offset $tile_notch_m6_offset -number_of_straps 1
+}
 pdngen
 
 check_power_grid -net VDD -floorplanning

@@ -2,6 +2,8 @@
 
 set design dem_tile
 set build $::env(FLOW_BUILD)
+source $::env(FLOW_GRADE)
+set constraints $grade_constraints($design)
 source flow/lib/kit.tcl
 source flow/lib/corners.tcl
 source flow/lib/stage.tcl
@@ -17,10 +19,12 @@ if {[info exists start]} {
     link_design $design
 }
 
-if {![info exists sdc]} {
-    set sdc constraints/dem_tile/flow.sdc
+# The layout's own constraints, unless the stage names another mode or none
+if {![info exists sdc_mode]} {
+    set sdc_mode flow
 }
-if {$sdc ne ""} {
+if {$sdc_mode ne ""} {
+    set sdc $constraints/$sdc_mode.sdc
     read_sdc $sdc
 }
 source flow/lib/rc.tcl

@@ -52,7 +52,7 @@ save_stage cts
 # Shift hold after the functional repair. The first new mode takes over the scenes and drops the
 # functional constraints, so this comes after the stage is saved.
 set_mode shift
-read_sdc constraints/dem_top/shift.sdc
+read_sdc $constraints/shift.sdc
 set_propagated_clock [all_clocks]
 with_output_to_variable shift_hold { report_worst_slack -min -digits 1 }
 puts "cts shift: [string trim $shift_hold]"

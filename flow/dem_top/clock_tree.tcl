@@ -4,7 +4,7 @@
 # behind the muxes are one clock there. Building them under the shift constraints balances the
 # two against each other, as shift hold needs; in functional mode the two stay asynchronous.
 set start placed
-set sdc constraints/dem_top/shift.sdc
+set sdc_mode shift
 source flow/dem_top/setup.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 

@@ -11,7 +11,7 @@ set_global_routing_layer_adjustment M2-M7 0.1
 # corners' scenes; the second gets scenes of its own from the same libraries.
 proc time_both_modes {spef} {
     set_mode shift
-    read_sdc constraints/dem_top/shift.sdc
+    read_sdc $::constraints/shift.sdc
     set_propagated_clock [all_clocks]
     set_mode func
     foreach tag {SS FF} {

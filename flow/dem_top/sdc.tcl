@@ -2,7 +2,7 @@
 # and the port budgets on the built trees
 
 set start final
-set sdc constraints/dem_top/$::env(FLOW_MODE).sdc
+set sdc_mode $::env(FLOW_MODE)
 set ::clock_tree_built 1
 source flow/dem_top/setup.tcl
 write_sdc $::env(VIEW_DIR)/dem_top_$::env(FLOW_MODE).sdc

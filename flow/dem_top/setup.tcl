@@ -2,6 +2,8 @@
 
 set design dem_top
 set build $::env(FLOW_BUILD)
+source $::env(FLOW_GRADE)
+set constraints $grade_constraints($design)
 source flow/lib/kit.tcl
 source flow/lib/corners.tcl
 source flow/lib/stage.tcl
@@ -24,10 +26,11 @@ if {[info exists start]} {
     link_design $design
 }
 
-# The layout's own constraints, unless the stage names others
-if {![info exists sdc]} {
-    set sdc constraints/dem_top/flow.sdc
+# The layout's own constraints, unless the stage names another mode
+if {![info exists sdc_mode]} {
+    set sdc_mode flow
 }
+set sdc $constraints/$sdc_mode.sdc
 read_sdc $sdc
 source flow/lib/rc.tcl
 run_hook setup
