@@ -8,12 +8,16 @@ PROOFS := $(BUILD)/mutant_proofs
 PROOF_TIEBREAK = rtl/dem_tiebreak.v tests/mutants/tiebreak_pair_tb.sv
 PROOF_SEQUENCER ?= rtl/dem_power_seq.v
 PROOF_TASKS := counts short short_cover
+# The counts task runs on the grade's own counts, from the macros of its design description
+proof_count = $(or $(patsubst $(1)=%,%,$(filter $(1)=%,$(RTL_DEFINES))),$(2))
+PROOF_COUNTS = -set OFF_CYCLES $(call proof_count,DEM_OFF_CYCLES,2048) -set SETTLE_CYCLES $(call proof_count,DEM_SETTLE_CYCLES,512)
 
 # $(call clamp_job,sequencer file,folder) writes the proof job for one sequencer
 define clamp_job
 @rm -rf $(2) && mkdir -p $(2)
 sed -e 's|@RTL@|$(abspath rtl)|' -e 's|@SEQUENCER@|$(abspath $(1))|' \
-    -e 's|@PROPERTY@|$(abspath tests/mutants/power_seq_clamps.sv)|' tests/mutants/power_seq_clamps.sby > $(2)/clamps.sby
+    -e 's|@PROPERTY@|$(abspath tests/mutants/power_seq_clamps.sv)|' -e 's|@COUNTS@|$(PROOF_COUNTS)|' \
+    tests/mutants/power_seq_clamps.sby > $(2)/clamps.sby
 endef
 
 check-mutant-proofs:
