@@ -8,7 +8,7 @@ plan. Findings S1 to S5 come from a second review of the plan. Every finding
 held, and each was fixed in the Kumamoto-DEM specification and the
 Kumamoto-DEM interface document, with no requirement eased. The last column
 names the bench run or layout run that shows the fix. Cases G1 to G5 were
-found in planning the 1 GHz grade.
+found in planning the 1 GHz grade, and H1 to H3 in closing its top.
 
 .. list-table::
    :header-rows: 1
@@ -193,11 +193,11 @@ found in planning the 1 GHz grade.
        2.05 us against the PMIC's 2.4 us, and SETTLE_CYCLES = 512 gives
        0.51 us against 0.6 us.
      - high
-     - The grade counts 2400 and 600 cycles, in a generated copy of the
-       sequencer that only its design description lists.
-     - Power-off netlist simulation at 1.000 ns on the grade's final
-       netlists. The locked top bench expects 2048 and 512 and fails its
-       srst and pmic runs on the grade (listed as open in tb/pending).
+     - The grade counts 2400 and 600 cycles, set by the macros of the one
+       sequencer module (H3).
+     - Top bench runs srst and pmic on the grade's RTL and netlists, with the
+       grade's counts (H1). Power-off netlist simulation at 1.000 ns on the
+       grade's final netlists.
    * - G4
      - The power-off and tile reset benches fix sclk at 1.176 ns, so the
        grade's netlists are never simulated at their own period.
@@ -212,10 +212,53 @@ found in planning the 1 GHz grade.
        850 MHz netlists, layouts and record rows.
      - high
      - The grade has its own descriptions, constraints, configurations,
-       synthesis wrapper and build folder, and its flow runs the shared
-       stage scripts on its own constraints. No 850 MHz source changed.
+       settings and build folder, and its flow runs the shared stage scripts
+       on its own constraints (H2). Where a shared source takes a grade's
+       value, the 850 MHz default is the released one.
      - Sign-off of dem_tile and dem_top from the same clean build as the
        grade, with their 1.0 record rows compared.
+   * - H1
+     - The top bench fixes OFF_CYCLES and SETTLE_CYCLES at 2048 and 512. On
+       the 1 GHz sequencer its srst run expects ``pmic_dem_en`` at edge 2052
+       and sees it after edge 2152 (it rises at 2404), and its pmic run reads
+       STATUS 0x40 for 0x41, because the failure meant for TILE_RESET lands
+       in SETTLE. Gate simulation, coverage and mutants need those runs, so
+       the grade's top cannot pass.
+     - high
+     - The bench takes both counts from the macros ``BENCH_OFF_CYCLES`` and
+       ``BENCH_SETTLE_CYCLES``, 2048 and 512 when undefined, and everything
+       that it derives from them follows. The grade's design description
+       sets 2400 and 600. Nothing else in the bench changed.
+     - Sign-off of dem_top_g1000, checks bench, gatesim, coverage and
+       mutants. The grade's RTL with the bench at 2048 and 512 fails srst and
+       pmic (run record 1 GHz top bench counts).
+   * - H2
+     - ``flow/g1000.tcl`` renamed ``read_sdc`` and ``pdngen`` and swapped
+       constraint paths by text. A stage script did not show which SDC it
+       read or that the tile grid differs between the grades, and a new stage
+       that named a file by another path would have read the 850 MHz
+       constraints at 1 GHz without a warning.
+     - medium
+     - Each grade's settings file (``flow/grade.tcl``,
+       ``flow/grade_g1000.tcl``) names its constraint folders and the M6
+       pair above the notch. The stage setup reads every SDC from the grade's
+       folder, and the tile grid script adds the pair from the setting. No
+       command is redefined, in the flow or in synthesis.
+     - Floorplans of tile and top, both grades, identical to release 1.1
+       before the clean build; sign-off of all four configurations from that
+       build, with record rows compared.
+   * - H3
+     - ``rtl/g1000/dem_power_seq.v`` was a second module of the same name,
+       made from the first by text substitution. A fix in one could miss the
+       other, and a design read with both files would take whichever came
+       last.
+     - medium
+     - One sequencer source. Its count parameters default to the macros
+       ``DEM_OFF_CYCLES`` and ``DEM_SETTLE_CYCLES``, which the grade's
+       design description defines and make passes on.
+     - Both grades' top netlists identical to release 1.1 after synthesis;
+       equivalence of the final netlists of both grades (``make
+       equiv-final``).
 
 Noted, not a fault
 ------------------
@@ -283,3 +326,7 @@ bench's copy of the position function, so the copy that carries the change is
 checked against the design. In test mode ``scan_en`` can clock the tiles with
 the sequencer's enable low, but such edges see ``rst_n`` as the sequencer holds
 it, and the proof asks for the release at the edge before every open clamp.
+
+The 1 GHz grade draws the same mutants. Its tile and top keep exactly these
+survivors, and the proof's task at full counts runs on each grade's own counts
+(2400 and 600 at 1 GHz).

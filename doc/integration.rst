@@ -48,6 +48,13 @@ sample, DAC and APB port budgets    530 ps, 470 ps, 5 ns         530 ps, 470 ps,
 hand-off views                      ``build/views/``             ``build/g1000/views/``
 ==================================  ===========================  ===========================
 
+Both grades share one RTL. The 1 GHz counts are set by the macros
+``DEM_OFF_CYCLES=2400`` and ``DEM_SETTLE_CYCLES=600``, which
+``designs/dem_top_g1000.json`` lists and make passes to synthesis and
+simulation. A chip that simulates or synthesizes the 1 GHz RTL itself must
+define them too, because without them the sequencer counts the 850 MHz values
+and the PMIC gets 2.05 us of off time and 0.51 us of settling time.
+
 The port budgets are the same absolute times in both grades, so at 1 GHz the
 upconverter and the DAC keep their own shares and the block's internal paths
 carry the whole cut of 176 ps. Each grade's timing views carry its own clock

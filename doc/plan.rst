@@ -678,9 +678,13 @@ Sequencer counts
 ~~~~~~~~~~~~~~~~
 
 The sequencer counts sclk cycles, so the grade keeps the PMIC timing of the
-850 MHz release in time with counts of its own. The grade's design description
-lists a copy of the sequencer module with these counts, which make generates
-from the shared module.
+850 MHz release in time with counts of its own. The counts are parameters of
+the one sequencer module, and their defaults come from the macros
+``DEM_OFF_CYCLES`` and ``DEM_SETTLE_CYCLES`` (2048 and 512 when they are not
+defined). The grade's design description defines them, and make passes them to
+synthesis, equivalence and every simulation of the RTL. The top bench takes its
+own copy of the counts from ``BENCH_OFF_CYCLES`` and ``BENCH_SETTLE_CYCLES``,
+which the description also sets.
 
 ===============  =====================  =====================
 Count            850 MHz                1 GHz

@@ -146,9 +146,10 @@ since placement's resizing moves cells with slack to RVT, against none in the
 synthesized netlist. Every stage still meets timing at sign-off, and the SLVT
 share stays under its budget of 18%.
 
-What failed or went unchecked is listed in the README's known limits. The
-locked top bench expects the 850 MHz sequencer counts, so its srst and pmic
-runs fail on the grade and stand in ``tb/pending``.
+What failed or went unchecked is listed in the README's known limits. In
+release 1.1 the top bench expected the 850 MHz sequencer counts, so its srst
+and pmic runs failed on the grade and stood in ``tb/pending``. The bench now
+takes the grade's counts (run record 1 GHz top bench counts).
 
 Release 1.1
 -----------
