@@ -163,3 +163,33 @@ every figure above came out equal. With ``--release``, each in a run of its
 own, the first three passed, and dem_top_g1000 failed on its four open checks,
 since a release allows none.
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 changed no target, budget or layout setting. The top bench takes
+the grade's sequencer counts (run record 1 GHz top bench counts), one
+sequencer source serves both grades with its counts set by macros, and each
+grade's constraint folders and tile grid setting stand in a settings file that
+the stage scripts read, with no command redefined. Before the clean build, the
+synthesized netlists of both levels and both grades, and the floorplan DEFs of
+the tile and top of both grades, were compared with those of release 1.1 and
+found identical byte for byte.
+
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh checkout of commit 29ae15c
+(empty ``build/``, 178 minutes, while a CI dry run shared the machine for its
+first 24) ran ``signoff run --release`` on each configuration in a run of its
+own and gave SIGNOFF PASS for all four, with record rows compared::
+
+    SIGNOFF PASS dem_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dem_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dem_tile_g1000: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dem_top_g1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The 1 GHz top's bench passed 16 of 16 items, gate simulation 22 of 22,
+coverage 3 of 3 (lines 99.1%, branches 99.1%) and mutants 2 of 2 (93.3% caught,
+100% of the control draw), with the same two survivors as the 850 MHz top
+(Design review, section Mutants that no input shows). Every own
+check of both grades passed and caught its bad input. The final netlists and
+DEFs of all four configurations are the same files as in release 1.1, and
+every sign-off figure that both releases report is equal, so the 850
+MHz record rows stand unedited.

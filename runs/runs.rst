@@ -47,4 +47,6 @@ probe, released layouts at 1 GHz    both   sign-off --only, FAIL          -127.9
 1 GHz flat, every mode              both   flat timing, registers         +36.5           0         +4.2          n/a       n/a  n/a              g1000.rst
 make signoff, clean, 47483c5        both   PASS x3, OPEN (1 GHz top)      +48.1 .. +64.2  0         +2.9 .. +9.0  0         0    n/a              g1000.rst
 release runs, release 1.1           both   PASS x3, FAIL (1 GHz top)      as above        0         as above      0         0    n/a              g1000.rst
+1 GHz top bench at 850 MHz counts   top    bench on RTL, FAIL (2 runs)    n/a             n/a       n/a           n/a       n/a  n/a              g1000_top_bench.rst
+make signoff --release, 29ae15c     both   release, PASS x4               +48.1 .. +64.2  0         +2.9 .. +9.0  0         0    n/a              g1000.rst
 ==================================  =====  =============================  ==============  ========  ============  ========  ===  ===============  ====================

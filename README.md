@@ -23,36 +23,37 @@ the hand-off views and what differs between the grades, are in
 
 ## Status
 
-This is **release 1.1**, built from the sources of commit `47483c5`. Later
-commits change documents, run records and the probe configurations only.
-`make signoff` on a fresh checkout of that commit, with an empty `build/`,
-rebuilt both grades from synthesis to GDS and ran the whole sign-off of all
-four configurations, each with its record rows compared, and every check of
-the project's own at both grades, each also on its bad input, all of which
-passed. `signoff run --release` was then run on each configuration in a run of
-its own: `dem_top_g1000` on the clean build, the other three on layouts of the
-same sources built beforehand, whose figures the clean run reproduced
-exactly.
+This is **release 1.1.1**, built from the sources of commit `29ae15c`.
+Later commits change documents and run records only. Both grades are
+**signed off**: `make signoff SIGNOFF_FLAGS=--release` on a fresh checkout of
+that commit, with an empty `build/`, rebuilt both grades from synthesis to
+GDS, ran `signoff run --release` on each of the four configurations in a run
+of its own, each with its record rows compared, and then every check of the
+project's own at both grades, each also on its bad input. All of them passed,
+in 178 minutes.
 
-| configuration | grade | verdict of the whole sign-off run |
+| configuration | grade | verdict of the whole sign-off run with `--release` |
 |---|---|---|
-| `dem_tile` | 850 MHz | SIGNOFF PASS (28 passed), and with `--release` SIGNOFF PASS (28 passed) |
-| `dem_top` | 850 MHz | SIGNOFF PASS (30 passed), and with `--release` SIGNOFF PASS (30 passed) |
-| `dem_tile_g1000` | 1 GHz | SIGNOFF PASS (28 passed), and with `--release` SIGNOFF PASS (28 passed) |
-| `dem_top_g1000` | 1 GHz | SIGNOFF OPEN (26 passed; open: bench, coverage, mutants, gatesim), and with `--release` SIGNOFF FAIL (26 passed; the same four checks fail, since a release allows no open item) |
+| `dem_tile` | 850 MHz | SIGNOFF PASS (28 passed) |
+| `dem_top` | 850 MHz | SIGNOFF PASS (30 passed) |
+| `dem_tile_g1000` | 1 GHz | SIGNOFF PASS (28 passed) |
+| `dem_top_g1000` | 1 GHz | SIGNOFF PASS (30 passed) |
 
-The 850 MHz grade is release 1.0 as built: its sources, constraints,
-configurations and record rows are unchanged, and its figures below equal
-those of release 1.0. The 1 GHz tile is **signed off**. The 1 GHz top passes
-every layout, timing and power check, but is **not signed off**: the locked
-top bench counts the 850 MHz sequencer's 2048 and 512 sclk cycles, while the
-grade counts 2400 and 600 so that the PMIC keeps its 2.4 us off time and
-0.6 us settling time. The bench's srst and pmic runs therefore fail on the
-grade, and with them the gate-level runs, coverage and mutants, which need
-every run to pass. These four checks stand in `tb/pending` with their figures
-and causes, and the verdict is SIGNOFF OPEN. The power-off simulation of the
-grade's final netlists at 1.000 ns checks the grade's sequencer timing in
-their place.
+Release 1.1 left the 1 GHz top open on four checks, because the top bench
+counted the 850 MHz sequencer's 2048 and 512 sclk cycles while the grade
+counts 2400 and 600, so that the PMIC keeps its 2.4 us off time and 0.6 us
+settling time. The bench now takes both counts from the design description
+and changes in nothing else, and its srst and pmic runs fail as they must
+when the grade's RTL is run with the 850 MHz counts
+(`runs/g1000_top_bench.rst`). One sequencer source serves both grades, with
+the counts set by macros, and each grade's flow settings (constraint folders
+and the tile's extra M6 pair) stand in `flow/grade.tcl` and
+`flow/grade_g1000.tcl`, where the stage scripts read them. The 850 MHz grade
+is release 1.0 as built: its netlists and floorplans came out byte for byte as
+before, its record rows are unchanged, and its figures below equal those of
+release 1.0.
+The final netlists and DEFs of all four configurations are the same files as
+in release 1.1, and every sign-off figure that both releases report is equal.
 
 ### 850 MHz (release 1.0)
 
@@ -86,7 +87,9 @@ their place.
 | hold | 0 at FF, 8 ps uncertainty | tile +4.2 ps, top +9.0 ps (shift; +11.9 ps in func), flat +4.2 ps, every mode | whole sign-off runs, flat timing |
 | scan shift (tclk 10 ns), scan_en timed | 0 at SS and FF | tile setup +5,557 ps, flat +8,401.8 ps | whole sign-off runs, flat timing |
 | throughput | 1 sample per cycle per tile, 8 at the top | 1.000 and 8.000 | bench runs `workload` |
-| sample to enable latency | at most 8 cycles, identical in every tile | 6 cycles in every channel | top bench run `workload` |
+| sample to enable latency | at most 8 cycles, identical in every tile | 6 cycles in every channel | top bench runs `powerup`, `workload` |
+| PMIC off and settling times | 2.4 us and 0.6 us | 2400 and 600 sclk cycles (2.40 us, 0.60 us); `pmic_dem_en` at edge 2404 after `srst_n` | top bench runs `srst`, `pmic`, on the RTL and the final netlists |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | lines 99.1%, branches 99.1%; mutants 93.3%, control 100% (the same survivors as at 850 MHz) | top sign-off |
 | SLVT share | at most 28% of instances | tile 16.42%, top's own cells 1.94%, design 15.74% | `make GRADE=g1000 check-slvt` |
 | tile utilization | 52% of the L (51 to 53%) | 51.1% (3,473 um2) | `make GRADE=g1000 check-floorplan` |
 | tile outline, top die | as at 850 MHz | 116.640 x 77.760 um; 516.564 x 170.100 um | sign-off goals |
@@ -99,8 +102,8 @@ their place.
 | hold buffers | none given | tile 174, top's own 342 (850 MHz: 153 and 267) | final netlists |
 | all instances | about 220,000 | 212,894 placed (tile 25,362, top's own 9,998) | `check-slvt` |
 
-The figures come from the clean run of commit `47483c5`, and equal those of
-the runs that recorded them. `runs/signoff.csv` holds each configuration's recorded sign-off
+The figures come from the clean run of commit `29ae15c`, and equal those of
+the runs that recorded them and of release 1.1. `runs/signoff.csv` holds each configuration's recorded sign-off
 figures, `runs/g1000.rst` records the 1 GHz grade's runs, and
 `runs/closure.rst` those of release 1.0.
 
@@ -118,16 +121,14 @@ Known limits of the checks:
   control rule off, because three clocks meet in the clock muxes, so glitches
   on clocks and resets are not looked for there, and `scan_out` is left out at
   both levels.
-- The 1 GHz top is open on four checks, all from the locked top bench's
-  850 MHz sequencer counts (see Status and `tb/pending`).
 - The asynchronous assertion of the internal resets is listed as a crossing of
   scheme other with its reason, which sign-off accepts without verifying.
 - Three mutants of sign-off's draw survive the benches (one at the tile, two
   at the top) because no input at that level shows them. `make
   check-mutant-proofs` stands in: an exhaustive run over every rotation for
   the two tie-break mutants, and a proof on the sequencer that hides the tile
-  reset bit at the top (doc/design_review.rst). The 1 GHz tile has the same
-  survivor as the 850 MHz tile; the 1 GHz top's mutants do not run (above).
+  reset bit at the top (doc/design_review.rst). The 1 GHz grade has the same
+  three survivors, and the proof runs on its own sequencer counts.
 - The power-off, reset and clamp simulations are zero-delay. The power-off
   bench drops the rail 10 ns after `pmic_dem_good` falls, the least warning
   that the integration notes allow. The clamp bench's shift run stays on the
@@ -152,8 +153,8 @@ which also says which tool runs each step. Nothing is fetched from outside.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile through global placement and scan stitching with its equivalence proof and floorplan check, the top's synthesis, the early sign-off checks of both levels, the reset and clamp simulations, the notch response of the coefficients, and the floorplan check on its bad inputs; for the 1 GHz grade the tile's function, its flow through global placement, the top's synthesis and the early checks |
-| `make signoff` | both grades, one after the other: both levels from a clean checkout to GDS, the whole sign-off of each, then flat timing, IR maps, the scan shift simulations, the floorplan checks, the equivalence proofs of the final netlists, the power-off, reset and clamp simulations on the final netlists and the other own checks, each with its bad input |
+| `bash .ci/run` | the landing checks: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile through global placement and scan stitching with its equivalence proof and floorplan check, the top's synthesis, the early sign-off checks of both levels, the reset and clamp simulations, the notch response of the coefficients, and the floorplan check on its bad inputs; for the 1 GHz grade the function of both levels, the tile's flow through global placement, the top's synthesis and the early checks |
+| `make signoff` | (with `SIGNOFF_FLAGS=--release` for a release) both grades, one after the other: both levels from a clean checkout to GDS, the whole sign-off of each, then flat timing, IR maps, the scan shift simulations, the floorplan checks, the equivalence proofs of the final netlists, the power-off, reset and clamp simulations on the final netlists and the other own checks, each with its bad input |
 | `make GRADE=g1000 TARGET` | any target below for the 1 GHz grade, in `build/g1000/` |
 | `make views` | the hand-off views of both levels under `build/views/`, each read back: LEF, GDS, Liberty at SS, TT and FF, netlist, SPEF of each corner, SDC of each mode, and the UPF |
 | `make doc-images`, `make doc-tables` | the IR maps and layout picture of the integration notes, and their notch and bump tables |
@@ -167,11 +168,11 @@ when the content of its inputs changes.
 
 | folder | content |
 |---|---|
-| `rtl/` | Verilog of both levels, one module per file; `rtl/g1000/` holds the 1 GHz grade's sequencer, generated by make, and `rtl/sim/` simulation models of the kit cells that the RTL instantiates |
+| `rtl/` | Verilog of both levels, one module per file, and `rtl/sim/` simulation models of the kit cells that the RTL instantiates; the 1 GHz grade's sequencer counts are macros that its design description sets |
 | `model/` | cycle-accurate reference model of one tile |
 | `tb/` | self-checking testbenches of both levels, the benches of the reset, clamp and power-off simulations, and the list of open items (`tb/pending`) |
 | `constraints/` | SDC by level and mode, with `_g1000` folders for the 1 GHz grade |
-| `flow/` | the Tcl flow library and the scripts of each block; `g1000.tcl` runs them for the 1 GHz grade |
+| `flow/` | the Tcl flow library, the scripts of each block, and each grade's settings (`grade.tcl`, `grade_g1000.tcl`) |
 | `tools/` | tool settings, the synthesis script and the make include |
 | `scripts/` | the project's own checks, the view and picture generators, the GDS merge and the CI script |
 | `signoff/` | sign-off configurations of both grades and the locked limits |
