@@ -1,0 +1,103 @@
+{
+  "top": "dem_top",
+  "files": [
+    "build/eco/rtl/dem_clock_gate.v",
+    "build/eco/rtl/dem_sample_split.v",
+    "build/eco/rtl/dem_lsb_delay.v",
+    "build/eco/rtl/dem_coef_bank.v",
+    "build/eco/rtl/dem_tiebreak.v",
+    "build/eco/rtl/dem_element_filter.v",
+    "build/eco/rtl/dem_pair_compare.v",
+    "build/eco/rtl/dem_rank_select.v",
+    "build/eco/rtl/dem_tile.v",
+    "build/eco/rtl/dem_sync.v",
+    "build/eco/rtl/dem_reset_sync.v",
+    "build/eco/rtl/dem_clock_mux.v",
+    "build/eco/rtl/dem_port_reg.v",
+    "build/eco/rtl/dem_clamp.v",
+    "build/eco/rtl/dem_cdc.v",
+    "build/eco/rtl/dem_coef_store.v",
+    "build/eco/rtl/dem_apb_slave.v",
+    "build/eco/rtl/dem_coef_loader.v",
+    "build/eco/rtl/dem_power_seq.v",
+    "build/eco/rtl/dem_mute.v",
+    "build/eco/rtl/dem_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "sclk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "srst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dem_top_tb",
+    "files": [
+      "model/dem_tile_model.sv",
+      "tb/dem_top_pmic.sv",
+      "build/eco/tb/dem_top_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=powerup",
+      "+test=band",
+      "+test=store_race",
+      "+test=srst",
+      "+test=prst",
+      "+test=pmic",
+      "+test=abandon",
+      "+test=resets",
+      "+test=apb",
+      "+test=scanpath",
+      "+test=mute"
+    ]
+  },
+  "spec": "doc/mute.rst",
+  "model": "model/dem_tile_model.sv",
+  "macros": [
+    "dem_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dem_top/mute.tcl",
+    "sdc": [
+      "constraints/dem_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
