@@ -228,3 +228,4 @@ include scripts/equiv.mk
 # Scan shift through the top chains
 -include scripts/scan_top.mk
 include scripts/views.mk
+include scripts/mute.mk
