@@ -7,7 +7,7 @@ MUTE_DESIGN := designs/dem_top$(GRADE_SUFFIX)_mute.json
 MUTE_RTL := $(if $(wildcard $(MUTE_DESIGN)),$(call design_files,$(MUTE_DESIGN)))
 MUTE_ENV = FLOW_BUILD=$(MUTE) TILE_LEF=$(TOP_TILE_LEF) TILE_VIEWS=$(BUILD)/dem_tile
 
-.PHONY: eco-sources synth-mute patch-mute eco-mute gds-mute picture-mute mute
+.PHONY: eco-sources synth-mute patch-mute eco-mute gds-mute picture-mute mute mute-doc-images
 
 # Patched copies of the released RTL and benches; the released files are never edited
 eco-sources: $(ECO_SOURCES)/rtl/patched $(ECO_SOURCES)/tb/patched
@@ -78,4 +78,112 @@ $(MUTE)/final.gds: $(MUTE)/final.odb $(TOP_TILE_LEF) $(TOP_TILE_GDS) scripts/gds
 	mv $(MUTE)/final.part.gds $@
 	grep '^gds_merge' $(MUTE)/gds.log
 
-mute: $(MUTE)/synth.v $(MUTE)/final.gds
+mute: $(MUTE)/synth.v $(MUTE)/final.gds $(MUTE)/final.png
+
+# Hand-off views of the ECO'd top, next to the released ones and read back the same way. The
+# tiles' views are the released ones.
+VIEW_MUTE := $(VIEWS)/dem_top_mute
+VIEW_MUTE_FILES := $(call view_files,dem_top,$(VIEW_MUTE))
+
+.PHONY: views-mute
+
+views-mute: $(VIEW_WORK)/dem_top_mute.loaded
+
+$(VIEW_MUTE)/dem_top.gds: $(MUTE)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_MUTE)/dem_top.v: $(MUTE)/final.odb
+	@mkdir -p $(@D)
+	cp $(MUTE)/final.v $@
+
+$(VIEW_MUTE)/dem_top.upf: upf/dem_top.upf
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_WORK)/dem_top_mute_abstract.stamp: FORCE $(MUTE)/final.odb $(TOP_SETUP) flow/dem_top/abstract.tcl
+	$(content_stamp)
+
+$(VIEW_MUTE)/dem_top.lef: $(VIEW_WORK)/dem_top_mute_abstract.stamp
+	$(call view_run,flow/dem_top/abstract.tcl,$(MUTE_ENV) VIEW_DIR=$(VIEW_MUTE),dem_top_mute_abstract)
+	grep -h '^abstract\|^notch' $(VIEW_WORK)/dem_top_mute_abstract.log
+
+$(VIEW_WORK)/dem_top_mute_sdc.stamp: FORCE $(MUTE)/final.odb $(TOP_SETUP) flow/dem_top/sdc.tcl
+	$(content_stamp)
+
+$(VIEW_MUTE)/dem_top_%.sdc: $(VIEW_WORK)/dem_top_mute_sdc.stamp
+	$(call view_run,flow/dem_top/sdc.tcl,$(MUTE_ENV) FLOW_MODE=$* VIEW_DIR=$(VIEW_MUTE),dem_top_mute_sdc_$*)
+	test -s $@
+
+$(VIEW_WORK)/dem_top_mute_views.stamp: FORCE $(MUTE)/final.odb $(FLOW_LIB) flow/dem_top/views.tcl $(VIEW_MUTE)/dem_top_func.sdc \
+        $(TOP_TILE_LEF) $(foreach corner,$(VIEW_CORNERS),$(TILE)/dem_tile_$(corner).lib)
+	$(content_stamp)
+
+$(VIEW_MUTE)/dem_top_%.lib $(VIEW_MUTE)/dem_top_%.spef: $(VIEW_WORK)/dem_top_mute_views.stamp
+	$(call view_run,flow/dem_top/views.tcl,$(MUTE_ENV) FLOW_CORNERS=$(shell echo $* | tr A-Z a-z) \
+	    VIEW_DIR=$(VIEW_MUTE) VIEW_SDC=$(VIEW_MUTE)/dem_top_func.sdc,dem_top_mute_views_$*)
+	test -s $(VIEW_MUTE)/dem_top_$*.lib && test -s $(VIEW_MUTE)/dem_top_$*.spef
+
+$(VIEW_WORK)/dem_top_mute.loaded: $(VIEW_MUTE_FILES) $(VIEW_WORK)/dem_tile.loaded scripts/view_load.tcl scripts/view_gds.py
+	$(call view_check,dem_top,$(VIEW_MUTE),$@)
+
+# Equivalence of the ECO'd final netlist with the patched RTL, and the released final netlist,
+# which lacks the mute, against the same RTL, which must be refuted
+EQUIV_FINAL_MUTE = $(EQUIV_BUILD)/dem_top_mute/equiv_final
+EQUIV_FINAL_MUTE_BAD = $(EQUIV_BUILD)/dem_top_mute/equiv_released
+
+.PHONY: equiv-final-mute equiv-final-mute-bad
+
+equiv-final-mute: $(MUTE)/equiv_final.pass
+
+$(MUTE)/equiv_final.stamp: FORCE $(MUTE)/final.v $(MUTE)/synth.v $(MUTE_RTL) $(EQUIV_FINAL_INPUTS)
+	$(content_stamp)
+
+$(MUTE)/equiv_final.pass: $(MUTE)/equiv_final.stamp
+	$(call EQUIV_FINAL_RUN,dem_top,$(abspath $(MUTE_RTL)),$(MUTE)/final.v,$(MUTE)/stages,$(EQUIV_FINAL_MUTE),sclk pclk tclk,dem_tile)
+	$(EQUIV_VERDICT) $(EQUIV_FINAL_MUTE) --design dem_top | tee $@
+
+equiv-final-mute-bad: $(MUTE)/equiv_released.pass
+
+$(MUTE)/equiv_released.stamp: FORCE $(TOP)/final.v $(MUTE)/synth.v $(MUTE_RTL) $(EQUIV_FINAL_INPUTS)
+	$(content_stamp)
+
+$(MUTE)/equiv_released.pass: $(MUTE)/equiv_released.stamp
+	$(call EQUIV_FINAL_RUN,dem_top,$(abspath $(MUTE_RTL)),$(TOP)/final.v,$(MUTE)/stages,$(EQUIV_FINAL_MUTE_BAD),sclk pclk tclk,dem_tile)
+	$(EQUIV_VERDICT) $(EQUIV_FINAL_MUTE_BAD) --design dem_top --expect-difference | tee $@
+
+# Whole sign-off of the ECO'd top, after the released top's, and the own checks that read it
+SIGNOFF_MUTE_RUN := build/signoff/dem_top$(GRADE_SUFFIX)_mute
+FLAT_MUTE := $(MUTE)/flat
+
+.PHONY: signoff-mute mute-own-checks flat-timing-mute ir-maps-mute check-slvt-mute
+
+signoff-mute: signoff-top mute
+	signoff run signoff/dem_top$(GRADE_SUFFIX)_mute.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+mute-own-checks: signoff-mute
+	$(MAKE) flat-timing-mute ir-maps-mute check-slvt-mute equiv-final-mute equiv-final-mute-bad mute-checks mute-checks-bad views-mute
+
+flat-timing-mute:
+	$(MAKE) flat-timing FLAT=$(FLAT_MUTE) SIGNOFF_TOP_RUN=$(SIGNOFF_MUTE_RUN)
+
+ir-maps-mute:
+	python3 scripts/ir_maps.py --tile $(SIGNOFF_TILE_RUN) --top $(SIGNOFF_MUTE_RUN) --maps $(MUTE)/ir_maps
+
+check-slvt-mute:
+	python3 scripts/slvt_share.py --build $(BUILD) --top $(MUTE)/final.def
+
+# Pictures of the ECO'd top with the new cells marked, for the documents
+MUTE_KIT_LEF := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MUTE_IMAGE_DIR := doc/images/mute$(if $(GRADE),_$(GRADE))
+
+picture-mute: $(MUTE)/final.png
+
+$(MUTE)/final.png: $(MUTE)/final.odb scripts/mute_picture.py $(TOP_TILE_LEF)
+	python3 scripts/mute_picture.py $(MUTE)/final.def $(addprefix --lef ,$(MUTE_KIT_LEF) $(TOP_TILE_LEF)) \
+	    --out $@ --zoom $(MUTE)/west.png
+
+mute-doc-images: $(MUTE)/final.png
+	@mkdir -p $(MUTE_IMAGE_DIR)
+	cp $(MUTE)/final.png $(MUTE_IMAGE_DIR)/dem_top_mute.png
+	cp $(MUTE)/west.png $(MUTE_IMAGE_DIR)/dem_top_mute_west.png

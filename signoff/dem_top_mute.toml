@@ -20,6 +20,28 @@ lib = { slow = "build/dem_tile/dem_tile_SS.lib", typical = "build/dem_tile/dem_t
 start = "build/dem_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
+# targets of the ECO, from the channel mute specification: no start cell moved, removed or
+# resized, and budgets of added cells and rerouted nets
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 450
+
+[[goal]]
+figure = "nets_rerouted"
+max = 800
+
 # modes
 [[mode]]
 name = "func"
