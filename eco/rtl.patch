@@ -48,7 +48,7 @@ diff -ruN a/rtl/dem_apb_slave.v b/rtl/dem_apb_slave.v
 diff -ruN a/rtl/dem_mute.v b/rtl/dem_mute.v
 --- a/rtl/dem_mute.v
 +++ b/rtl/dem_mute.v
-@@ -0,0 +1,79 @@
+@@ -0,0 +1,84 @@
 +// Channel mute: the CHAN_MUTE register on pclk and its copy on sclk, which forces the muted
 +// channels' samples to zero. The sclk side fetches the register by itself with a four-phase
 +// request and acknowledge, again and again, so a write never waits on sclk and the newest value
@@ -94,11 +94,16 @@ diff -ruN a/rtl/dem_mute.v b/rtl/dem_mute.v
 +            answer <= request_seen;
 +    end
 +
-+    // The held copy has no reset. A pclk reset drops the answer at the same edge, and sclk may
-+    // still be taking the copy on the old answer, so it must not change then.
++    // A pclk reset drops the answer at once, while sclk may still be taking the copy on the old
++    // answer, so the copy is cleared only at a reset edge where the answer is already low. That
++    // edge comes a pclk period after the answer fell, longer than sclk needs to see the fall.
 +    always @(posedge pclk) begin
-+        if (request_seen && !answer)
++        if (pclk_rst) begin
++            if (!answer)
++                held <= 8'h00;
++        end else if (request_seen && !answer) begin
 +            held <= chan_mute;
++        end
 +    end
 +
 +    // sclk request

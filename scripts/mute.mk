@@ -9,8 +9,11 @@ MUTE_ENV = FLOW_BUILD=$(MUTE) TILE_LEF=$(TOP_TILE_LEF) TILE_VIEWS=$(BUILD)/dem_t
 
 .PHONY: eco-sources synth-mute patch-mute eco-mute gds-mute picture-mute mute mute-doc-images
 
-# Patched copies of the released RTL and benches; the released files are never edited
+# Patched copies of the released RTL and benches; the released files are never edited. The
+# copies serve both grades, so they take no grade's settings.
 eco-sources: $(ECO_SOURCES)/rtl/patched $(ECO_SOURCES)/tb/patched
+
+$(ECO_SOURCES)/rtl.stamp $(ECO_SOURCES)/tb.stamp: STAMP_SETTINGS =
 
 $(ECO_SOURCES)/rtl.stamp: FORCE $(wildcard rtl/*.v rtl/sim/*.v) eco/rtl.patch
 	$(content_stamp)

@@ -42,6 +42,15 @@ max = 450
 figure = "nets_rerouted"
 max = 800
 
+# the latency window of the channel mute, from the specification, as the bench measures it
+[[goal]]
+figure = "bench_mute_latency_min_ns"
+min = 13.528
+
+[[goal]]
+figure = "bench_mute_latency_max_ns"
+max = 95.288
+
 # modes
 [[mode]]
 name = "func"
