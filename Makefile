@@ -229,3 +229,4 @@ include scripts/equiv.mk
 -include scripts/scan_top.mk
 include scripts/views.mk
 include scripts/mute.mk
+include scripts/mute_checks.mk
