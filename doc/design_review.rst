@@ -8,7 +8,12 @@ plan. Findings S1 to S5 come from a second review of the plan. Every finding
 held, and each was fixed in the Kumamoto-DEM specification and the
 Kumamoto-DEM interface document, with no requirement eased. The last column
 names the bench run or layout run that shows the fix. Cases G1 to G5 were
-found in planning the 1 GHz grade, and H1 to H3 in closing its top.
+found in planning the 1 GHz grade, H1 to H3 in closing its top, E1 to E3
+in planning the channel-mute ECO, and E4 in checking its first netlists.
+
+Cases E1 to E3 shaped the channel mute, and their fixes are specified in the
+Kumamoto-DEM channel mute document. The fixes leave the clamps and the test
+mode as released, and no APB transfer waits longer than in the release.
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +264,58 @@ found in planning the 1 GHz grade, and H1 to H3 in closing its top.
      - Both grades' top netlists identical to release 1.1 after synthesis;
        equivalence of the final netlists of both grades (``make
        equiv-final``).
+   * - E1
+     - Closing the clamps steps a running DAC to negative full scale.
+       Channel 3 carries four carriers and CHAN_MUTE = 0x08. With its clamps
+       closed, ``dac_en_ch3`` and ``dac_lsb_ch3`` are all 0, the offset-binary
+       code of 16'h8000. The branch jumps by half its range, holds that level
+       while muted and steps back at the unmute, and the DAC cannot tell it
+       from a legal negative full-scale sample.
+     - high
+     - The mute forces the sample to zero at the sample register input. The
+       tile encodes mid-scale with the DEM rotating, the model is fed the same
+       zeros and an unmute needs no reload. The clamps are not touched.
+     - Top bench run mute (muted pins against the model fed zeros).
+   * - E2
+     - A crossing that only a write starts loses the value at an sclk reset.
+       With POWER_REQ = 1 and CHAN_MUTE = 0x04, ``srst_n`` pulses for its
+       minimum of 4 sclk cycles, shorter than a pclk period. The pclk side
+       misses the pulse in a third to a half of the cases, and with no write
+       to follow, the sclk copy keeps its reset value. The sequencer powers up
+       on its own and channel 2 goes live. A second write while ``srst_n`` is
+       held low would wait with PREADY low, although APB transfers must
+       complete while the sclk side is in reset.
+     - high
+     - The sclk side fetches the value itself after its reset, by a
+       synchronized request, and mutes every channel until the answer
+       arrives. Writes complete at once, and the newest value travels with
+       the next answer.
+     - Top bench run mute (``srst_n`` pulsed at many phases against pclk,
+       writes with ``srst_n`` held low).
+   * - E3
+     - The plan of the ECO closed the DAC clamps in ``test_mode``, unlike the
+       release. That loses the capture coverage of the 216 paths from the
+       tiles to the DAC registers and fails the released scanpath run.
+       Equivalence would not see it, because it holds ``test_mode`` at 0.
+     - medium
+     - The mute acts on the sample path only. The clamps keep their released
+       logic in every mode, and the mute flops are scan flops.
+     - Top bench run scanpath on the patched design. The scan shift through
+       all 18 chains and the clamp simulations on the ECO'd netlists.
+   * - E4
+     - Found on the first ECO'd netlists. The held copy ``u_mute.held`` had no
+       reset, to keep it still while sclk might load it on an answer that a
+       pclk reset had just dropped. Its eight always-on flops then stayed
+       unknown for about 45 ns after ``presetn``, until the first fetch, and
+       the four-state reset run and both power-off runs failed at both
+       grades.
+     - medium
+     - ``held`` is cleared at a pclk reset edge where the answer is already
+       low. That edge comes a pclk period after the answer fell, longer than
+       sclk needs to see the fall, and every internal pclk reset spans two
+       such edges.
+     - Four-state reset and power-off runs on the ECO'd netlists of both
+       grades (``make mute-checks``).
 
 Noted, not a fault
 ------------------

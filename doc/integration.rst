@@ -299,6 +299,58 @@ A power-up load can only be abandoned by a pclk reset, which also clears
 POWER_REQ, so the tiles go back to sleep with the clamps closed. Software then
 rewrites the store and sets POWER_REQ again.
 
+Channel mute
+------------
+
+The ECO'd tops, dem_top_mute at 850 MHz and dem_top_g1000_mute at 1 GHz, can
+silence single channels while the others run. Bit c of CHAN_MUTE (offset
+0x018, RW, reset to 0 by ``presetn``) mutes channel c. The Kumamoto-DEM
+channel mute document specifies the register, its crossing and the ECO.
+
+A muted channel's tile is fed zero samples and keeps running. Its DAC pins
+then carry mid-scale, with eight element enables high and the LSBs at 0, and
+the enables still rotate from cycle to cycle as the DEM chooses which eight.
+The branch is silent. This is not the clamped state of section DAC interface,
+in which every pin is low and a running DAC would sit at negative full scale.
+The clamps and the sequencer work as released, so a channel that is muted at
+power-up comes up muted.
+
+A write acts on the samples between 13.5 and 95.3 ns after the pclk edge that
+completes it (13.0 to 93.0 ns at 1 GHz), and the DAC pins follow five sclk
+edges later, at most 101.2 ns after the write (98.0 ns at 1 GHz). Reading
+CHAN_MUTE back shows the written value at once but not when it took effect, so
+software that must know a branch is silent waits 11 pclk cycles after the
+write. Channels muted by one write go silent at the same sample. Clearing a
+bit lets the channel's samples through again within the same bound, with no
+coefficient reload. After ``srst_n`` every channel is muted until the sclk
+side has fetched CHAN_MUTE, which takes far less than the sequencer's off
+time.
+
+The ECO puts its 11 sclk flops at the end of chain 16 and its 19 pclk flops
+at the end of chain 17. The scan shift on the 850 MHz ECO'd netlist
+(``make mute-checks``) reads chain 16 as 539 flops, now inverting, and chain
+17 as 1,204 flops, now not inverting. A full load then takes 1,204 tclk
+cycles (12.04 us).
+
+Each ECO'd top has views of its own next to the released ones, written and
+read back in the same way: a netlist, the GDS with the tiles merged, Liberty
+at SS, TT and FF, SPEF for each corner, SDC for each mode and an abstract with
+the released outline and pins. The files keep the released names
+(``dem_top.v`` and so on), because the cell is still ``dem_top``. The tile
+views are shared and unchanged. The UPF is the released one, because the ECO
+adds only always-on logic in the top's own domain.
+
+==========================  ==================================  ===============================
+Configuration               Views under ``build/``              Made by
+==========================  ==================================  ===============================
+dem_top                     ``views/dem_top/``                  ``make views``
+dem_top_g1000               ``g1000/views/dem_top/``            ``make GRADE=g1000 views``
+dem_top_mute                ``views/dem_top_mute/``             ``make views-mute``
+dem_top_g1000_mute          ``g1000/views/dem_top_mute/``       ``make GRADE=g1000 views-mute``
+tiles of each grade         ``views/dem_tile/``,                ``make views`` of the grade
+                            ``g1000/views/dem_tile/``
+==========================  ==================================  ===============================
+
 DAC interface
 -------------
 
