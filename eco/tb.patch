@@ -1,4 +1,3 @@
-diff -ruN a/tb/dem_top_tb.sv b/tb/dem_top_tb.sv
 --- a/tb/dem_top_tb.sv
 +++ b/tb/dem_top_tb.sv
 @@ -54,6 +54,7 @@
@@ -36,9 +35,9 @@ diff -ruN a/tb/dem_top_tb.sv b/tb/dem_top_tb.sv
      longint      marker_seen [CHANNELS];
  
 +    // Muted channels' models are fed zeros. The time of each edge gives the mute latency.
-+    bit          model_mute [CHANNELS];
-+    bit          mute_log [CHANNELS][LOG];
-+    real         edge_time [LOG];
++    bit          model_mute [CHANNELS] = '{default: 1'b0};
++    bit          mute_log [CHANNELS][LOG] = '{default: '{default: 1'b0}};
++    real         edge_time [LOG] = '{default: 0.0};
 +
      function automatic int slot(input longint index);
          return int'(index % LOG);
@@ -77,12 +76,12 @@ diff -ruN a/tb/dem_top_tb.sv b/tb/dem_top_tb.sv
 +        MUTE_CLOSING
 +    } mute_check_e;
 +
-+    mute_check_e mute_check [CHANNELS];
++    mute_check_e mute_check [CHANNELS] = '{default: MUTE_OFF};
 +    logic [7:0]  mute_value = 8'h00;
-+    bit          hush_state [CHANNELS];
-+    int          hush_changes [CHANNELS];
-+    longint      hush_at [CHANNELS][2];
-+    real         hush_time [CHANNELS][2];
++    bit          hush_state [CHANNELS] = '{default: 1'b0};
++    int          hush_changes [CHANNELS] = '{default: 0};
++    longint      hush_at [CHANNELS][2] = '{default: '{default: 0}};
++    real         hush_time [CHANNELS][2] = '{default: '{default: 0.0}};
 +
 +    // Before its model starts, a muted channel with a bank of zero taps shows a rotated run of
 +    // eight at every sample, and so gives align_once its probe rotations.
@@ -345,11 +344,11 @@ diff -ruN a/tb/dem_top_tb.sv b/tb/dem_top_tb.sv
 +    // Power-ups and mute changes each run in one process of their own, like the APB master, so
 +    // that their bodies are built once and not at every call.
 +    bit          muted_power_up = 1'b0;
-+    bit          muted_power_request;
++    bit          muted_power_request = 1'b0;
 +    bit          mute_request = 1'b0;
-+    logic [31:0] mute_data [2];
-+    logic [3:0]  mute_strobe [2];
-+    int          mute_writes;
++    logic [31:0] mute_data [2] = '{default: 32'h0};
++    logic [3:0]  mute_strobe [2] = '{default: 4'h0};
++    int          mute_writes = 0;
 +    string       mute_what;
 +
 +    initial begin
