@@ -1,25 +1,25 @@
 {
   "top": "dem_top",
   "files": [
-    "build/eco/rtl/dem_clock_gate.v",
-    "build/eco/rtl/dem_sample_split.v",
-    "build/eco/rtl/dem_lsb_delay.v",
-    "build/eco/rtl/dem_coef_bank.v",
-    "build/eco/rtl/dem_tiebreak.v",
-    "build/eco/rtl/dem_element_filter.v",
-    "build/eco/rtl/dem_pair_compare.v",
-    "build/eco/rtl/dem_rank_select.v",
-    "build/eco/rtl/dem_tile.v",
-    "build/eco/rtl/dem_sync.v",
-    "build/eco/rtl/dem_reset_sync.v",
-    "build/eco/rtl/dem_clock_mux.v",
-    "build/eco/rtl/dem_port_reg.v",
-    "build/eco/rtl/dem_clamp.v",
-    "build/eco/rtl/dem_cdc.v",
-    "build/eco/rtl/dem_coef_store.v",
+    "rtl/dem_clock_gate.v",
+    "rtl/dem_sample_split.v",
+    "rtl/dem_lsb_delay.v",
+    "rtl/dem_coef_bank.v",
+    "rtl/dem_tiebreak.v",
+    "rtl/dem_element_filter.v",
+    "rtl/dem_pair_compare.v",
+    "rtl/dem_rank_select.v",
+    "rtl/dem_tile.v",
+    "rtl/dem_sync.v",
+    "rtl/dem_reset_sync.v",
+    "rtl/dem_clock_mux.v",
+    "rtl/dem_port_reg.v",
+    "rtl/dem_clamp.v",
+    "rtl/dem_cdc.v",
+    "rtl/dem_coef_store.v",
     "build/eco/rtl/dem_apb_slave.v",
-    "build/eco/rtl/dem_coef_loader.v",
-    "build/eco/rtl/dem_power_seq.v",
+    "rtl/dem_coef_loader.v",
+    "rtl/dem_power_seq.v",
     "build/eco/rtl/dem_mute.v",
     "build/eco/rtl/dem_top.v"
   ],
