@@ -318,3 +318,21 @@ mute-scan-shift-xprop: mute-scan-shift
 	    $$(cat $(MUTE_SCAN)/shift/plusargs)) > $(MUTE_SCAN)/xprop.log 2>&1 || echo "exit status $$?" >> $(MUTE_SCAN)/xprop.log
 	@grep -E '^(chain|check|SCAN)|exit status' $(MUTE_SCAN)/xprop.log
 	@grep -q 'SCAN SHIFT PASS' $(MUTE_SCAN)/xprop.log && ! grep -q 'exit status' $(MUTE_SCAN)/xprop.log
+
+# The control mutant that sign-off's bench cannot show: request set by the sclk reset makes the
+# copy load the held value at the first edge after the reset, before any answer. At the top the
+# clamps stay closed through the sequencer's off time, so only dem_mute alone shows it.
+MUTE_FETCH_FILES = rtl/dem_sync.v $(ECO_SOURCES)/rtl/dem_mute.v tests/mutants/mute_fetch_tb.sv
+MUTE_FETCH_MUTANT := $(MUTE_OWN)/mutant/dem_mute.v
+
+.PHONY: mute-fetch-survivor mute-fetch-survivor-bad
+mute-checks: mute-fetch-survivor
+mute-checks-bad: mute-fetch-survivor-bad
+mute-fetch-survivor mute-fetch-survivor-bad: OWN = $(MUTE_OWN)
+
+mute-fetch-survivor: $(MUTE_TB_PATCHED)
+	$(call own_bench,mute_fetch,mute_fetch_tb,$(MUTE_FETCH_FILES),)
+
+mute-fetch-survivor-bad: $(MUTE_TB_PATCHED)
+	$(call own_patch,$(ECO_SOURCES)/rtl/dem_mute.v,/if (sclk_rst) begin/{n;s/request <= 1.b0;/request <= 1'"'"'b1;/},$(MUTE_FETCH_MUTANT))
+	$(call own_bad,mute_fetch_mutant,mute_fetch_tb,rtl/dem_sync.v $(MUTE_FETCH_MUTANT) tests/mutants/mute_fetch_tb.sv,,expected ff until)
