@@ -61,3 +61,41 @@ dem_top_g1000,setup_slack_ns,0.060935
 dem_top_g1000,synth_cells,7342
 dem_top_g1000,timed_endpoints,13457
 dem_top_g1000,wire_length_um,149922
+dem_top_g1000_mute,bench_latency_cycles,6
+dem_top_g1000_mute,bench_mute_latency_max_ns,63.2
+dem_top_g1000_mute,bench_mute_latency_min_ns,13.2
+dem_top_g1000_mute,bench_samples_per_cycle,8
+dem_top_g1000_mute,bench_workload_from_ns,4268
+dem_top_g1000_mute,bench_workload_to_ns,6268
+dem_top_g1000_mute,cell_area_um2,1442.38
+dem_top_g1000_mute,core_area_um2,87867.5
+dem_top_g1000_mute,die_area_um2,87867.5
+dem_top_g1000_mute,excepted_endpoints,10864
+dem_top_g1000_mute,exceptions,17
+dem_top_g1000_mute,hold_slack_ns,0.003836
+dem_top_g1000_mute,max_delays_ns,11
+dem_top_g1000_mute,period_ns,1
+dem_top_g1000_mute,power_mw,132.804
+dem_top_g1000_mute,setup_slack_ns,0.059435
+dem_top_g1000_mute,synth_cells,7378
+dem_top_g1000_mute,timed_endpoints,13671
+dem_top_g1000_mute,wire_length_um,155286
+dem_top_mute,bench_latency_cycles,6
+dem_top_mute,bench_mute_latency_max_ns,63.784
+dem_top_mute,bench_mute_latency_min_ns,13.592
+dem_top_mute,bench_samples_per_cycle,8
+dem_top_mute,bench_workload_from_ns,4348
+dem_top_mute,bench_workload_to_ns,6700
+dem_top_mute,cell_area_um2,1426.52
+dem_top_mute,core_area_um2,87867.5
+dem_top_mute,die_area_um2,87867.5
+dem_top_mute,excepted_endpoints,10864
+dem_top_mute,exceptions,17
+dem_top_mute,hold_slack_ns,0.007353
+dem_top_mute,max_delays_ns,11.176
+dem_top_mute,period_ns,1.176
+dem_top_mute,power_mw,115.463
+dem_top_mute,setup_slack_ns,0.064177
+dem_top_mute,synth_cells,7480
+dem_top_mute,timed_endpoints,13671
+dem_top_mute,wire_length_um,157569
