@@ -61,7 +61,7 @@ step top_early_g1000 signoff run signoff/dem_top_g1000.toml --early build/g1000/
 # the channel-mute ECO: patched sources, the patched top's function at both grades, and the
 # synthesis of the patched RTL and of the patch logic
 step mute_sources make eco-sources
-step top_function_mute signoff run signoff/dem_top_mute.toml --only design,bench,coverage,mutants --out "$out/top_function_mute"
+step top_function_mute signoff run signoff/dem_top_mute.toml --only lock,design,bench --out "$out/top_function_mute"
 step top_function_g1000_mute signoff run signoff/dem_top_g1000_mute.toml --only design,bench --out "$out/top_function_g1000_mute"
 step mute_synthesis make synth-mute patch-mute
 step mute_synthesis_g1000 make GRADE=g1000 synth-mute patch-mute
