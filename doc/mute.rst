@@ -281,6 +281,14 @@ The stage then works on the start database as follows.
 
 Every new instance carries the prefix ``u_mute.``.
 
+.. figure:: images/mute/dem_top_mute_west.png
+
+   West end of the 850 MHz top after the ECO, 60 x 110 um around the spine,
+   with the new cells in red, the released cells in grey and the tiles in
+   blue. The pictures of both grades (``images/mute/`` and
+   ``images/mute_g1000/``) are drawn from the final DEF by ``make
+   mute-doc-images`` (``scripts/mute_picture.py``).
+
 Targets
 ~~~~~~~
 

@@ -49,4 +49,9 @@ make signoff, clean, 47483c5        both   PASS x3, OPEN (1 GHz top)      +48.1 
 release runs, release 1.1           both   PASS x3, FAIL (1 GHz top)      as above        0         as above      0         0    n/a              g1000.rst
 1 GHz top bench at 850 MHz counts   top    bench on RTL, FAIL (2 runs)    n/a             n/a       n/a           n/a       n/a  n/a              g1000_top_bench.rst
 make signoff --release, 29ae15c     both   release, PASS x4               +48.1 .. +64.2  0         +2.9 .. +9.0  0         0    n/a              g1000.rst
+mute ECO, gates at the D pin        top    ECO (1 GHz)                    -155.0          -155.0    +12.3         0         0    n/a              mute.rst
+mute ECO, gates ahead of holds      top    ECO (1 GHz)                    -28.2           -28.2     +12.3         0         0    n/a              mute.rst
+mute ECO, gates beside loads        top    ECO, both grades               +36.7, +29.9    0         +12.5, +12.3  0         0    n/a              mute.rst
+mute, 850 MHz, first whole run      top    sign-off, FAIL (gatesim)       +64.2           0         +7.4          0         0    1,427            mute.rst
+mute, record runs                   top    sign-off, both grades          +64.2, +59.4    0         +7.4, +3.8    0         0    1,427, 1,442     mute.rst
 ==================================  =====  =============================  ==============  ========  ============  ========  ===  ===============  ====================
