@@ -66,4 +66,87 @@ started random and judged the pins before reset::
 
 They now start at defined values, and gate simulation passes 24 of 24.
 
-Figures of the sign-off runs follow below.
+Control mutant
+--------------
+
+The first whole run of dem_top_mute left one control mutant alive, the reset
+value of ``request`` set to 1. The copy then loads ``held`` at the first edge
+after an sclk reset, before any answer. At the top this cannot reach the pins,
+because after ``srst_n`` every clamp stays closed through the sequencer's off
+time of 2048 sclk cycles while the next fetch settles the copy within the
+latency bound. ``tests/mutants/mute_fetch_tb.sv`` runs ``dem_mute`` alone
+through sclk resets at eight phases against pclk, with a write while the
+reset is held, and fails on the mutant (``make mute-checks-bad``)::
+
+    mute_fetch_mutant: caught, ERROR 85000: sclk reset 0: the copy took 5a, expected ff until 91
+
+The other two survivors are those of the released top, and the released
+mutant proofs cover them.
+
+Sign-off
+--------
+
+Record runs (``--record``, groups bench, size, timing, layout and levels) wrote
+the rows of both ECO'd tops into ``runs/signoff.csv``. The whole runs with
+``--release`` then ran on commit b21de5e's sources, each in a run of its own.
+
+850 MHz, ``signoff run signoff/dem_top_mute.toml --release``::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 2033 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dem_top_mute: 31 passed; not applicable: antenna, rebuilt, faults
+
+Lines from its report::
+
+    frozen   placement | 0 changes
+    goals    cells_added | 357 (at most 450)
+    goals    nets_rerouted | 572 (at most 800)
+    goals    bench_mute_latency_max_ns | 63.784 (at most 95.288)
+    slack    setup/func/SS | 0.064177 ns, u_loader.word[0] to u_loader.coef_data[3]
+    crossings synchroniser/u_mute.request | 2 crossings
+    crossings qualified/u_mute.held | 8 crossings
+    equiv    registers | 1755 of 1755 registers' next states proved equal
+
+The project's own checks on that run (``make flat-timing-mute ir-maps-mute
+check-slvt-mute``)::
+
+    flat func SS setup 48.0 ps hold 19.1 ps
+    flat func FF setup 545.7 ps hold 5.3 ps
+    flat shift FF setup 9129.9 ps hold 5.3 ps
+    VDD 0.818 %, VDD_DEM 1.123 %, VSS 1.348 % at 1.25 x peak (limit 3.0)
+    SLVT share: tile 7.23 %, top's own cells 2.34 %, design 6.99 %
+
+1 GHz, ``signoff run signoff/dem_top_g1000_mute.toml --release``::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dem_top_g1000_mute: 31 passed; not applicable: antenna, rebuilt, faults
+
+with 389 cells added, 633 nets rerouted, setup +59.4 ps at SS, hold +3.8 ps
+at FF (shift), 132.80 mW, and the mute latency seen from 13.200 to 63.200 ns.
+Its own checks::
+
+    flat func SS setup 36.5 ps hold 20.8 ps
+    flat shift FF setup 9157.7 ps hold 4.1 ps
+    VDD 0.968 %, VDD_DEM 1.257 %, VSS 1.695 % at 1.25 x peak (limit 3.0)
+    SLVT share: tile 16.42 %, top's own cells 1.93 %, design 15.72 %
+
+==========================  ==============  ==============
+figure                      850 MHz         1 GHz
+==========================  ==============  ==============
+cells added                 357             389
+nets rerouted               572             633
+cells moved, removed        0, 0            0, 0
+setup, released top         +64.2 ps        +60.9 ps
+setup, ECO'd top            +64.2 ps        +59.4 ps
+hold, released top          +2.9 ps         +9.0 ps
+hold, ECO'd top             +7.4 ps         +3.8 ps
+power, released top         115.41 mW       132.73 mW
+power, ECO'd top            115.46 mW       132.80 mW
+==========================  ==============  ==============
+
+Not run: the clean ``make signoff`` of release 1.2 from a fresh checkout, and
+the released four configurations on these sources.

@@ -54,4 +54,6 @@ mute ECO, gates ahead of holds      top    ECO (1 GHz)                    -28.2 
 mute ECO, gates beside loads        top    ECO, both grades               +36.7, +29.9    0         +12.5, +12.3  0         0    n/a              mute.rst
 mute, 850 MHz, first whole run      top    sign-off, FAIL (gatesim)       +64.2           0         +7.4          0         0    1,427            mute.rst
 mute, record runs                   top    sign-off, both grades          +64.2, +59.4    0         +7.4, +3.8    0         0    1,427, 1,442     mute.rst
+mute, release runs                  top    release, PASS x2               +64.2, +59.4    0         +7.4, +3.8    0         0    1,427, 1,442     mute.rst
 ==================================  =====  =============================  ==============  ========  ============  ========  ===  ===============  ====================
+

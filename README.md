@@ -23,9 +23,84 @@ the hand-off views and what differs between the grades, are in
 
 ## Status
 
-This is **release 1.1.1**, built from the sources of commit `29ae15c`.
-Later commits change documents and run records only. Both grades are
-**signed off**: `make signoff SIGNOFF_FLAGS=--release` on a fresh checkout of
+This is **release 1.2**: the channel mute (`CHAN_MUTE` at 0x018, specified in
+`doc/mute.rst`) made as a functional ECO on both released tops, with two new
+sign-off configurations, `dem_top_mute` (850 MHz) and `dem_top_g1000_mute`
+(1 GHz). The released design is not edited: the RTL and bench changes are
+patches in `eco/`, which make applies to copies in `build/eco/`, and the ECO
+stage (`flow/dem_top/mute.tcl`) works on each grade's released final top,
+which make rebuilds from the released sources. The tiles are not rebuilt.
+
+| configuration | grade | verdict | run |
+|---|---|---|---|
+| `dem_top_mute` | 850 MHz | SIGNOFF PASS (31 passed) with `--release` | `signoff run signoff/dem_top_mute.toml --release`, record rows compared |
+| `dem_top_g1000_mute` | 1 GHz | SIGNOFF PASS (31 passed) with `--release` | `signoff run signoff/dem_top_g1000_mute.toml --release`, record rows compared |
+| `dem_tile`, `dem_top`, `dem_tile_g1000`, `dem_top_g1000` | both | SIGNOFF PASS with `--release` in the clean run of release 1.1.1 (below) | not run again in this release |
+
+The release 1.2 figures come from the working build of commit `b21de5e` (later
+commits change CI, documents and run records only): the
+released tiles and tops in it are the files of the clean run of release 1.1.1
+(byte for byte, GDS included), the ECO stage and both whole sign-off runs of
+the ECO'd tops ran on them, and the record rows of the ECO'd tops were written
+by record runs of that build. Since release 1.1.1 no released source has
+changed: `git diff --diff-filter=MD 29ae15c -- rtl 'tb/*.sv' 'tb/*.v' model upf
+tools flow constraints designs signoff/dem_tile*.toml signoff/dem_top.toml
+signoff/dem_top_g1000.toml` lists no file, and the flow, constraints and
+designs gain only the ECO's own files, so make rebuilds the released databases
+unchanged. **Not done in this release:** one clean `make signoff` from a fresh
+checkout with an empty `build/`, which now rebuilds both grades, the released
+tops and the ECO and signs off all six configurations (about five hours);
+until it has run, release 1.2 rests on the runs above.
+
+| target of the ECO | limit | 850 MHz | 1 GHz | run |
+|---|---|---|---|---|
+| start cells moved, removed, resized | 0 | 0, 0, 0 | 0, 0, 0 | sign-off frozen check and goals |
+| ports, pins, pin order, outline | unchanged | unchanged | unchanged | sign-off frozen check |
+| cells added (fill and decap not counted) | at most 450 | 357 | 389 | sign-off frozen figures |
+| nets rerouted | at most 800 | 572 | 633 | sign-off frozen figures |
+| fill and decap cells removed for room | none given | 368 | 377 | ECO stage log |
+| mute latency, write to first zeroed sample | Tp + 3 Ts < Z - W <= 8 Tp + 13 Ts | 13.592 to 63.784 ns, window (13.528, 95.288] | 13.200 to 63.200 ns, window (13.000, 93.000] | bench run `mute`, sign-off goals |
+| setup, every mode at SS | 0 | +64.2 ps | +59.4 ps | whole sign-off runs |
+| hold, every mode at FF | 0 | +7.4 ps (shift; +9.9 ps in func) | +3.8 ps (shift; +11.6 ps in func) | whole sign-off runs |
+| flat timing, both levels, every mode | 0 | setup +48.0 ps, hold +5.3 ps | setup +36.5 ps, hold +4.1 ps | `make flat-timing-mute` |
+| IR drop at 1.25 x peak, through the levels | 3% | VDD 0.82%, VDD_DEM 1.12%, VSS 1.35% | VDD 0.97%, VDD_DEM 1.26%, VSS 1.70% | `make ir-maps-mute` |
+| IR drop, top share | 2.0% | VDD 0.655%, VDD_DEM 0.633%, VSS 0.805% | VDD 0.774%, VDD_DEM 0.700%, VSS 1.052% | whole sign-off runs |
+| SLVT share | at most 28% | tile 7.23%, top 2.34%, design 6.99% | tile 16.42%, top 1.93%, design 15.72% | `make check-slvt-mute` |
+| no unknown with VDD_DEM off, clamps, reset, scan shift | as released | pass, channels muted | pass, channels muted | `make mute-checks`, each bad input caught by `make mute-checks-bad` |
+| equivalence with the patched RTL | every point proved | 644 of 644; the released netlist refuted | 644 of 644; the released netlist refuted | `make equiv-final-mute`, `make equiv-final-mute-bad` |
+| coverage, mutants | 90% of lines and branches; mutants 85%, control 70% | lines 99.1%, branches 99.2%; mutants 93.3%, control 95.0% | lines 99.1%, branches 99.2%; mutants 93.3%, control 95.0% | whole sign-off runs |
+| power at the workload | none given | 115.46 mW (released 115.41) | 132.80 mW (released 132.73) | whole sign-off runs |
+
+![The 850 MHz top after the ECO, new cells in red](doc/images/mute/dem_top_mute.png)
+
+The ECO's run record is `runs/mute.rst`; the pictures are drawn by `make
+mute-doc-images`. A dry run of `bash .ci/run` in a clean clone of commit
+`ce1ddbc` with an empty HOME passed 22 of 22 steps in 31 minutes.
+
+Open in release 1.2, besides the known limits listed below:
+
+- The clean `make signoff` of release 1.2 has not run (see above), and the
+  four released configurations were not signed off again on it.
+- The bench cannot see the latency after `presetn` alone at the pins, because
+  `presetn` also clears POWER_REQ and the clamps close first. It checks the
+  register and the next power-up instead.
+- The latency window allows a fourth edge per synchronizer for
+  metastability, so the bench would pass one extra synchronizer stage; the
+  simulated worst case is 6 Tp + 10 Ts (71.8 ns at 850 MHz), and the largest
+  value seen was 63.8 ns.
+- The top bench runs in two states, so its own checks for unknown pins with
+  the tiles off see none. The four-state runs on the ECO'd netlists
+  (`make mute-checks`) judge unknowns.
+- One control mutant of the mute survives the top bench (the reset value of
+  `request`), because the clamps hide it at the pins.
+  `tests/mutants/mute_fetch_tb.sv` shows it on `dem_mute` alone.
+- Sign-off's frozen check does not count fill and decap. The ECO stage log
+  gives the 368 and 377 fill and decap cells that it took out.
+
+### Release 1.1.1
+
+Release 1.1.1 was built from the sources of commit `29ae15c`. Both grades were
+**signed off** then: `make signoff SIGNOFF_FLAGS=--release` on a fresh checkout of
 that commit, with an empty `build/`, rebuilt both grades from synthesis to
 GDS, ran `signoff run --release` on each of the four configurations in a run
 of its own, each with its record rows compared, and then every check of the
@@ -153,8 +228,10 @@ which also says which tool runs each step. Nothing is fetched from outside.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile through global placement and scan stitching with its equivalence proof and floorplan check, the top's synthesis, the early sign-off checks of both levels, the reset and clamp simulations, the notch response of the coefficients, and the floorplan check on its bad inputs; for the 1 GHz grade the function of both levels, the tile's flow through global placement, the top's synthesis and the early checks |
-| `make signoff` | (with `SIGNOFF_FLAGS=--release` for a release) both grades, one after the other: both levels from a clean checkout to GDS, the whole sign-off of each, then flat timing, IR maps, the scan shift simulations, the floorplan checks, the equivalence proofs of the final netlists, the power-off, reset and clamp simulations on the final netlists and the other own checks, each with its bad input |
+| `bash .ci/run` | the landing checks: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile through global placement and scan stitching with its equivalence proof and floorplan check, the top's synthesis, the early sign-off checks of both levels, the reset and clamp simulations, the notch response of the coefficients, and the floorplan check on its bad inputs; for the 1 GHz grade the function of both levels, the tile's flow through global placement, the top's synthesis and the early checks; for the channel mute the patched sources, the patched top's design and bench at both grades, and the synthesis of the patched RTL and of the patch logic |
+| `make signoff` | (with `SIGNOFF_FLAGS=--release` for a release) both grades, one after the other: both levels from a clean checkout to GDS, then the channel-mute ECO on each top, the whole sign-off of each of the three configurations of a grade, then flat timing, IR maps, the scan shift simulations, the floorplan checks, the equivalence proofs of the final netlists, the power-off, reset and clamp simulations on the final netlists and the other own checks, each with its bad input |
+| `make eco-mute`, `make mute` | the channel-mute ECO on the grade's released top: the patched sources in `build/eco/`, the patched RTL's synthesis (the equivalence reference), the patch logic, the ECO stage, GDS with the tiles merged and the picture, in `build/dem_top_mute/` |
+| `make views-mute`, `make mute-checks`, `make equiv-final-mute` | the ECO'd top's hand-off views under `build/views/dem_top_mute/`, each read back; its netlist checks with channels muted (`mute-checks-bad` their bad inputs); its equivalence with the patched RTL (`equiv-final-mute-bad` refutes the released netlist) |
 | `make GRADE=g1000 TARGET` | any target below for the 1 GHz grade, in `build/g1000/` |
 | `make views` | the hand-off views of both levels under `build/views/`, each read back: LEF, GDS, Liberty at SS, TT and FF, netlist, SPEF of each corner, SDC of each mode, and the UPF |
 | `make doc-images`, `make doc-tables` | the IR maps and layout picture of the integration notes, and their notch and bump tables |
@@ -171,6 +248,7 @@ when the content of its inputs changes.
 | `rtl/` | Verilog of both levels, one module per file, and `rtl/sim/` simulation models of the kit cells that the RTL instantiates; the 1 GHz grade's sequencer counts are macros that its design description sets |
 | `model/` | cycle-accurate reference model of one tile |
 | `tb/` | self-checking testbenches of both levels, the benches of the reset, clamp and power-off simulations, and the list of open items (`tb/pending`) |
+| `eco/` | the channel-mute ECO's changes to the RTL and the benches, as patches that make applies to copies in `build/eco/` |
 | `constraints/` | SDC by level and mode, with `_g1000` folders for the 1 GHz grade |
 | `flow/` | the Tcl flow library, the scripts of each block, and each grade's settings (`grade.tcl`, `grade_g1000.tcl`) |
 | `tools/` | tool settings, the synthesis script and the make include |
@@ -180,4 +258,4 @@ when the content of its inputs changes.
 | `upf/` | power intent |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and their records; `runs/probe/` the configurations that timed the released layouts at 1 GHz |
-| `tests/` | bad inputs of the project's own checks, and the mutant proofs |
+| `tests/` | bad inputs of the project's own checks, the mutant proofs, and the test of the channel mute's fetch that shows the one mutant the top bench cannot |
