@@ -1,15 +1,4 @@
-# Checks of the channel-mute ECO on the grade's ECO'd final top netlist, $(MUTE)/final.v, included
-# from the Makefile after scripts/mute.mk. They are the released ones (scripts/own_checks.mk,
-# scripts/power_off.mk, scripts/scan_top.mk) with the benches that eco/tb_*.patch changes for the
-# mute, which eco-sources applies into $(ECO_SOURCES)/tb: the four-state reset, clamp and power-off
-# simulations, the power intent and clamp structure, and the scan shift through the 18 chains with
-# their new lengths, on the patched RTL where the released check runs on the RTL. Every run writes
-# into $(MUTE)/checks, never into the released folders. The netlist is read as it is found: these
-# targets never rebuild the layout (make eco-mute does).
-#
-# mute-checks runs them, mute-checks-bad the bad inputs: the released faults applied to the ECO'd
-# netlist and the patched RTL, and the forcing gate of one muted sample bit taken out, which only
-# the mute shows.
+# Netlist checks of the ECO'd top with channels muted, with their bad inputs
 
 MUTE_CHECK_TARGETS := mute-checks mute-checks-bad mute-netlist-files mute-rtl mute-rtl-xprop \
         mute-rtl-clamp-func mute-rtl-clamp-shift mute-rtl-clamp-close mute-rtl-bad mute-upf mute-upf-bad \
