@@ -148,5 +148,11 @@ power, released top         115.41 mW       132.73 mW
 power, ECO'd top            115.46 mW       132.80 mW
 ==========================  ==============  ==============
 
-Not run: the clean ``make signoff`` of release 1.2 from a fresh checkout, and
-the released four configurations on these sources.
+The four released configurations were then signed off again on the same
+build, each in a run of its own with ``--release`` and its record rows
+compared: dem_tile 28 passed, dem_top 30, dem_tile_g1000 28, dem_top_g1000 30,
+all SIGNOFF PASS. Their final netlists, DEFs and GDS are byte for byte those of
+the clean run of release 1.1.1.
+
+Not run: the clean ``make signoff`` of release 1.2 from a fresh checkout with
+an empty ``build/``.

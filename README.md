@@ -37,10 +37,11 @@ which make rebuilds from the released sources. The tiles are not rebuilt.
 | `dem_top_g1000_mute` | 1 GHz | SIGNOFF PASS (31 passed) with `--release` | `signoff run signoff/dem_top_g1000_mute.toml --release`, record rows compared |
 | `dem_tile` | 850 MHz | SIGNOFF PASS (28 passed) with `--release` | run again on the working build of this release, record rows compared |
 | `dem_top` | 850 MHz | SIGNOFF PASS (30 passed) with `--release` | run again on the working build of this release, record rows compared |
-| `dem_tile_g1000`, `dem_top_g1000` | 1 GHz | SIGNOFF PASS with `--release` in the clean run of release 1.1.1 (below) | run again on the working build of this release, in progress when this was written |
+| `dem_tile_g1000` | 1 GHz | SIGNOFF PASS (28 passed) with `--release` | run again on the working build of this release, record rows compared |
+| `dem_top_g1000` | 1 GHz | SIGNOFF PASS (30 passed) with `--release` | run again on the working build of this release, record rows compared |
 
 The release 1.2 figures come from the working build of commit `b21de5e` (later
-commits change CI, documents and run records only): the
+commits change CI, documents, run records and comments only): the
 released tiles and tops in it are the files of the clean run of release 1.1.1
 (byte for byte, GDS included), the ECO stage and both whole sign-off runs of
 the ECO'd tops ran on them, and the record rows of the ECO'd tops were written
@@ -83,7 +84,9 @@ Open in release 1.2, besides the known limits listed below:
 
 - The clean `make signoff` of release 1.2 has not run (see above). The
   released configurations were signed off again on the working build, each
-  in a run of its own with `--release`, as the table above shows.
+  in a run of its own with `--release`, as the table above shows, and their
+  final netlists, DEFs and GDS there are byte for byte those of the clean run
+  of release 1.1.1.
 - The bench cannot see the latency after `presetn` alone at the pins, because
   `presetn` also clears POWER_REQ and the clamps close first. It checks the
   register and the next power-up instead.
