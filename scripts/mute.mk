@@ -161,7 +161,8 @@ FLAT_MUTE := $(MUTE)/flat
 
 .PHONY: signoff-mute mute-own-checks flat-timing-mute ir-maps-mute check-slvt-mute
 
-signoff-mute: signoff-top mute
+# The bench of the ECO'd top is the patched copy, which the run reads from build/eco
+signoff-mute: signoff-top mute $(ECO_SOURCES)/tb/patched
 	signoff run signoff/dem_top$(GRADE_SUFFIX)_mute.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 mute-own-checks: signoff-mute
