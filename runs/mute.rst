@@ -154,5 +154,60 @@ compared: dem_tile 28 passed, dem_top 30, dem_tile_g1000 28, dem_top_g1000 30,
 all SIGNOFF PASS. Their final netlists, DEFs and GDS are byte for byte those of
 the clean run of release 1.1.1.
 
-Not run: the clean ``make signoff`` of release 1.2 from a fresh checkout with
-an empty ``build/``.
+Clean build
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh checkout of commit
+``c48170d``, with an empty ``build/`` (started on 2026-12-25
+at 10:24 UTC, 268 minutes), rebuilt both grades from synthesis to GDS, made
+the ECO on each grade's released top, and ran ``signoff run --release`` on
+each configuration in a run of its own, one after the other, with the record
+rows compared::
+
+    SIGNOFF PASS dem_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dem_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dem_top_mute: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS dem_tile_g1000: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dem_top_g1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dem_top_g1000_mute: 31 passed; not applicable: antenna, rebuilt, faults
+
+After each grade's sign-off runs it ran every own check of that grade and of
+its ECO'd top, each on its bad input too (``own-checks`` and
+``mute-own-checks``), and all of them passed or caught their bad inputs.
+Lines from the ECO'd tops' checks::
+
+    850 MHz  flat func SS setup 48.0 ps hold 19.1 ps
+    850 MHz  flat shift FF setup 9129.9 ps hold 5.3 ps
+    850 MHz  VDD 0.818 %, VDD_DEM 1.123 %, VSS 1.348 % at 1.25 x peak (limit 3.0)
+    850 MHz  FIGURE slvt_share_design 6.99
+    850 MHz  equiv final dem_top: 644 points, 644 proved
+    850 MHz  equiv final dem_top: caught the changed netlist, 644 points, 1 failed (refuted at u_tile0.sample[13])
+    1 GHz    flat func SS setup 36.5 ps hold 20.8 ps
+    1 GHz    flat shift FF setup 9157.7 ps hold 4.1 ps
+    1 GHz    VDD 0.968 %, VDD_DEM 1.257 %, VSS 1.695 % at 1.25 x peak (limit 3.0)
+    1 GHz    FIGURE slvt_share_design 15.72
+    1 GHz    equiv final dem_top: 644 points, 644 proved
+    1 GHz    equiv final dem_top: caught the changed netlist, 644 points, 1 failed (refuted at u_tile0.sample[11])
+
+The final netlists and DEFs of the four released configurations are the same
+files as in the clean run of release 1.1.1, and their GDS differ only in the
+dates in the headers (compared record by record with the date fields left
+out). The ECO'd tops' synthesized and final netlists and final DEFs are the
+same files as in the working build of ``b21de5e``, whose figures the sections
+above give, and their GDS again differ only in those dates; every figure above
+is therefore also that of the clean run.
+
+A first clean run, of commit ``da64ace``, rebuilt and signed off the 850 MHz
+tile and top and passed their own checks, and then stopped at the 850 MHz
+ECO'd top's sign-off::
+
+    ERROR bench        0 of 1 items passed, 0 s
+            error run: the design's bench: there is no file build/eco/tb/dem_top_tb.sv
+    SIGNOFF FAIL dem_top_mute (not signed off): 22 passed; failed: design, bench, coverage, mutants, gatesim, power, ir, goals, record; not applicable: antenna, rebuilt, faults
+
+The make rule of that sign-off did not name the patched bench copy, which the
+working build had made earlier for the bench runs. Commit ``c48170d`` adds it
+and changes nothing else. That first run's checkout also stood where sign-off
+found no locked limits to compare, so its tile and top runs gave the lock check
+as not applicable (27 and 29 passed); the second checkout stood beside them,
+and every run of it passed the lock check.

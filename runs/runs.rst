@@ -55,5 +55,7 @@ mute ECO, gates beside loads        top    ECO, both grades               +36.7,
 mute, 850 MHz, first whole run      top    sign-off, FAIL (gatesim)       +64.2           0         +7.4          0         0    1,427            mute.rst
 mute, record runs                   top    sign-off, both grades          +64.2, +59.4    0         +7.4, +3.8    0         0    1,427, 1,442     mute.rst
 mute, release runs                  top    release, PASS x2               +64.2, +59.4    0         +7.4, +3.8    0         0    1,427, 1,442     mute.rst
+make signoff --release, da64ace     both   FAIL (850 MHz mute, bench)     +48.1 .. +64.2  0         +2.9 .. +7.4  0         0    n/a              mute.rst
+make signoff --release, c48170d     both   release, PASS x6               +37.2 .. +64.2  0         +2.9 .. +9.0  0         0    n/a              mute.rst
 ==================================  =====  =============================  ==============  ========  ============  ========  ===  ===============  ====================
 

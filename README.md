@@ -33,27 +33,33 @@ which make rebuilds from the released sources. The tiles are not rebuilt.
 
 | configuration | grade | verdict | run |
 |---|---|---|---|
-| `dem_top_mute` | 850 MHz | SIGNOFF PASS (31 passed) with `--release` | `signoff run signoff/dem_top_mute.toml --release`, record rows compared |
-| `dem_top_g1000_mute` | 1 GHz | SIGNOFF PASS (31 passed) with `--release` | `signoff run signoff/dem_top_g1000_mute.toml --release`, record rows compared |
-| `dem_tile` | 850 MHz | SIGNOFF PASS (28 passed) with `--release` | run again on the working build of this release, record rows compared |
-| `dem_top` | 850 MHz | SIGNOFF PASS (30 passed) with `--release` | run again on the working build of this release, record rows compared |
-| `dem_tile_g1000` | 1 GHz | SIGNOFF PASS (28 passed) with `--release` | run again on the working build of this release, record rows compared |
-| `dem_top_g1000` | 1 GHz | SIGNOFF PASS (30 passed) with `--release` | run again on the working build of this release, record rows compared |
+| `dem_top_mute` | 850 MHz | SIGNOFF PASS (31 passed) with `--release` | clean `make signoff SIGNOFF_FLAGS=--release`, record rows compared |
+| `dem_top_g1000_mute` | 1 GHz | SIGNOFF PASS (31 passed) with `--release` | clean `make signoff SIGNOFF_FLAGS=--release`, record rows compared |
+| `dem_tile` | 850 MHz | SIGNOFF PASS (28 passed) with `--release` | clean `make signoff SIGNOFF_FLAGS=--release`, record rows compared |
+| `dem_top` | 850 MHz | SIGNOFF PASS (30 passed) with `--release` | clean `make signoff SIGNOFF_FLAGS=--release`, record rows compared |
+| `dem_tile_g1000` | 1 GHz | SIGNOFF PASS (28 passed) with `--release` | clean `make signoff SIGNOFF_FLAGS=--release`, record rows compared |
+| `dem_top_g1000` | 1 GHz | SIGNOFF PASS (30 passed) with `--release` | clean `make signoff SIGNOFF_FLAGS=--release`, record rows compared |
 
-The release 1.2 figures come from the working build of commit `b21de5e` (later
-commits change CI, documents, run records and comments only): the
-released tiles and tops in it are the files of the clean run of release 1.1.1
-(byte for byte, GDS included), the ECO stage and both whole sign-off runs of
-the ECO'd tops ran on them, and the record rows of the ECO'd tops were written
-by record runs of that build. Since release 1.1.1 no released source has
-changed: `git diff --diff-filter=MD 29ae15c -- rtl 'tb/*.sv' 'tb/*.v' model upf
-tools flow constraints designs signoff/dem_tile*.toml signoff/dem_top.toml
-signoff/dem_top_g1000.toml` lists no file, and the flow, constraints and
-designs gain only the ECO's own files, so make rebuilds the released databases
-unchanged. **Not done in this release:** one clean `make signoff` from a fresh
-checkout with an empty `build/`, which now rebuilds both grades, the released
-tops and the ECO and signs off all six configurations (about five hours);
-until it has run, release 1.2 rests on the runs above.
+Release 1.2 was built from the sources of commit `c48170d` and is **signed
+off**: `make signoff SIGNOFF_FLAGS=--release` on a fresh checkout of that
+commit, with an empty `build/`, rebuilt both grades from synthesis to GDS,
+made the ECO on each grade's released top, ran `signoff run --release` on each
+of the six configurations in a run of its own, each with its record rows
+compared, and ran every check of the project's own at both grades, each also
+on its bad input, those of the ECO'd tops included. All of them passed, in
+268 minutes (`runs/mute.rst`, section Clean build). The six verdicts in
+the table above are those of that run. The final netlists and DEFs of the four
+released configurations are the same files as in release 1.1.1, and their GDS
+differ from those only in the dates in the headers; since release 1.1.1 no
+released source has changed (`git diff --diff-filter=MD 29ae15c -- rtl
+'tb/*.sv' 'tb/*.v' model upf tools flow constraints designs
+signoff/dem_tile*.toml signoff/dem_top.toml signoff/dem_top_g1000.toml`
+lists no file). The figures below come from the same run; the ECO'd tops'
+netlists, DEFs and GDS there equal, but for those dates, those of the working
+build of commit `b21de5e` on which the ECO was developed. A first clean run,
+of commit `da64ace`, stopped at the 850 MHz ECO'd top's sign-off, because
+make had not yet written the patched bench that the run reads; `c48170d`
+makes that sign-off wait for it and changes nothing else.
 
 | target of the ECO | limit | 850 MHz | 1 GHz | run |
 |---|---|---|---|---|
@@ -82,11 +88,6 @@ mute-doc-images`. A dry run of `bash .ci/run` in a clean clone of commit
 
 Open in release 1.2, besides the known limits listed below:
 
-- The clean `make signoff` of release 1.2 has not run (see above). The
-  released configurations were signed off again on the working build, each
-  in a run of its own with `--release`, as the table above shows, and their
-  final netlists, DEFs and GDS there are byte for byte those of the clean run
-  of release 1.1.1.
 - The bench cannot see the latency after `presetn` alone at the pins, because
   `presetn` also clears POWER_REQ and the clamps close first. It checks the
   register and the next power-up instead.
