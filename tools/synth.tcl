@@ -1,6 +1,6 @@
 # Synthesis of one level: gatesyn tools/synth.tcl TOP OUT SDC BLACKBOXES RTL...
-# A speed grade's settings and the design's macros come in SYNTH_DONT_USE, SYNTH_EFFORT and
-# SYNTH_DEFINES.
+# A speed grade's settings and the design's macros come in SYNTH_DONT_USE, SYNTH_EFFORT,
+# SYNTH_POWER_VCD with SYNTH_POWER_WEIGHT, and SYNTH_DEFINES.
 
 lassign $argv top out sdc blackboxes
 set sources [lrange $argv 4 end]
@@ -48,6 +48,12 @@ file mkdir $out
 set effort {}
 if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
     set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+# A price on the power of a workload, replayed from the port trace of its bench
+if {[info exists ::env(SYNTH_POWER_VCD)]} {
+    read_activity -scope workload_ports/bench/dut $::env(SYNTH_POWER_VCD)
+    lappend effort -power $::env(SYNTH_POWER_WEIGHT)
+    set_clock_gating -off
 }
 synthesize {*}$effort -stages $out/stages
 report_results

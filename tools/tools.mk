@@ -20,13 +20,25 @@ SYNTH_INPUTS = tools/synth.tcl
 # The 1 GHz grade bars RVT, which is about a fifth slower than LVT at SS, because every stage of
 # the selector loop needs the faster cells there. It also maps at high effort.
 SYNTH_GRADE_g1000 = SYNTH_DONT_USE="*_ASAP7_75t_R" SYNTH_EFFORT=high
+# The power-recovered tile (GRADE=lp) maps with a price on power, replaying the port trace of the
+# tile bench's workload. Clock gating stays off, so that every register keeps its place on the
+# tree and in the scan chains.
+SYNTH_GRADE_lp = SYNTH_POWER_VCD=$(TILE)/workload_ports.vcd SYNTH_POWER_WEIGHT=4
+SYNTH_GRADE_INPUTS_lp = $(TILE)/workload_ports.vcd
 SYNTH_GRADE = $(SYNTH_GRADE_$(GRADE))
+SYNTH_GRADE_INPUTS = $(SYNTH_GRADE_INPUTS_$(GRADE))
 # An SDC line that synthesis cannot run is only a warning there; the flow stops on it.
 SYNTH_LOG_CHECK = ! grep -n 'SDC-00[0-9]'
 
-# Place and route: runs one Tcl file and exits; hooks with its own commands come from tools/hooks
+# Place and route: runs one Tcl file and exits. Hooks with its own commands come from the grade's
+# folder under tools/hooks, and the released grades have none. Those of the power-recovered tile
+# replay the same port trace as its synthesis.
 PNR_THREADS ?= 4
-PNR = FLOW_HOOKS=tools/hooks laypnr -exit -no_splash -threads $(PNR_THREADS)
+PNR_HOOKS = tools/hooks/$(or $(GRADE),release)
+PNR_HOOK_FILES = $(wildcard $(PNR_HOOKS)/*.tcl)
+PNR_HOOK_INPUTS_lp = $(TILE)/workload_ports.vcd
+PNR_HOOK_INPUTS = $(PNR_HOOK_INPUTS_$(GRADE))
+PNR = FLOW_HOOKS=$(PNR_HOOKS) laypnr -exit -no_splash -threads $(PNR_THREADS)
 # $(call FLOW_RUN,script) runs one flow script
 FLOW_RUN = $(PNR) $(1)
 # A constraint whose object is missing is only a warning there; the flow stops on it.
