@@ -13,6 +13,14 @@ endif
 FLOW_GRADE := flow/grade$(GRADE_SUFFIX).tcl
 export FLOW_GRADE
 
+# The power-recovered 850 MHz tile (GRADE=lp) keeps the released design descriptions and
+# constraints; only its flow settings and build folder are its own
+DESIGN_SUFFIX := $(if $(filter lp,$(GRADE)),,$(GRADE_SUFFIX))
+
+# It takes the released tile's pins from that tile's final DEF in the released build
+RELEASE_BUILD ?= build
+TILE_PIN_DEF := $(if $(filter lp,$(GRADE)),$(RELEASE_BUILD)/dem_tile/final.def)
+
 include tools/tools.mk
 include scripts/own_checks.mk
 include scripts/notch.mk
@@ -28,10 +36,10 @@ SHELL := /bin/bash
 TILE := $(BUILD)/dem_tile
 TOP := $(BUILD)/dem_top
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-TILE_DESIGN := designs/dem_tile$(GRADE_SUFFIX).json
-TOP_DESIGN := designs/dem_top$(GRADE_SUFFIX).json
-TILE_CONSTRAINTS := constraints/dem_tile$(GRADE_SUFFIX)
-TOP_CONSTRAINTS := constraints/dem_top$(GRADE_SUFFIX)
+TILE_DESIGN := designs/dem_tile$(DESIGN_SUFFIX).json
+TOP_DESIGN := designs/dem_top$(DESIGN_SUFFIX).json
+TILE_CONSTRAINTS := constraints/dem_tile$(DESIGN_SUFFIX)
+TOP_CONSTRAINTS := constraints/dem_top$(DESIGN_SUFFIX)
 # The grade's sample clock, for the benches and checks that take it as a figure
 SCLK_PERIOD_NS := $(shell python3 -c 'import json, sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "sclk"][0])' $(TOP_DESIGN))
 SCLK_PERIOD_PS := $(shell python3 -c 'import sys; print(round(1000 * float(sys.argv[1])))' $(SCLK_PERIOD_NS))
@@ -53,20 +61,20 @@ endef
 # $(call tile_stage,script) runs flow/dem_tile/SCRIPT.tcl and stops on a failed step or a
 # constraint that named nothing
 define tile_stage
-FLOW_BUILD=$(TILE) $(call FLOW_RUN,flow/dem_tile/$(1).tcl) > $(TILE)/$(1).log 2>&1 || { tail -20 $(TILE)/$(1).log; exit 1; }
+FLOW_BUILD=$(TILE) $(if $(TILE_PIN_DEF),FLOW_PIN_DEF=$(TILE_PIN_DEF)) $(call FLOW_RUN,flow/dem_tile/$(1).tcl) > $(TILE)/$(1).log 2>&1 || { tail -20 $(TILE)/$(1).log; exit 1; }
 $(PNR_LOG_CHECK) $(TILE)/$(1).log
 grep -h "^[a-z_]*: worst\|^outline\|^scan\|^stage" $(TILE)/$(1).log || true
 endef
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 TILE_SDC := $(TILE_CONSTRAINTS)/flow.sdc $(TILE_CONSTRAINTS)/ports.sdc
-TILE_SETUP := flow/dem_tile/setup.tcl $(FLOW_LIB) $(TILE_SDC) $(wildcard tools/hooks/*.tcl) $(FLOW_GRADE)
+TILE_SETUP := flow/dem_tile/setup.tcl $(FLOW_LIB) $(TILE_SDC) $(PNR_HOOK_FILES) $(PNR_HOOK_INPUTS) $(FLOW_GRADE)
 
 # Synthesis
 synth-tile: $(TILE)/synth.v
 
 $(TILE)/synth.stamp $(TOP)/synth.stamp: STAMP_SETTINGS = $(SYNTH_GRADE) $(RTL_DEFINES)
-$(TILE)/synth.stamp: FORCE $(TILE_RTL) $(TILE_DESIGN) $(SYNTH_INPUTS) $(TILE_SDC)
+$(TILE)/synth.stamp: FORCE $(TILE_RTL) $(TILE_DESIGN) $(SYNTH_INPUTS) $(SYNTH_GRADE_INPUTS) $(TILE_SDC)
 	$(content_stamp)
 
 $(TILE)/synth.v: $(TILE)/synth.stamp
@@ -91,7 +99,7 @@ floorplan-tile: $(TILE)/floorplan.odb
 place-global-tile: $(TILE)/place_global.odb
 place-tile: $(TILE)/placed.odb $(TILE)/placed.png
 
-$(TILE)/floorplan.stamp: FORCE $(TILE)/synth.v $(TILE_SETUP) $(addprefix flow/dem_tile/,floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl)
+$(TILE)/floorplan.stamp: FORCE $(TILE)/synth.v $(TILE_SETUP) $(addprefix flow/dem_tile/,floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl) $(TILE_PIN_DEF)
 	$(content_stamp)
 
 $(TILE)/floorplan.odb: $(TILE)/floorplan.stamp
@@ -230,3 +238,5 @@ include scripts/equiv.mk
 include scripts/views.mk
 include scripts/mute.mk
 include scripts/mute_checks.mk
+include scripts/power.mk
+include scripts/lp.mk
