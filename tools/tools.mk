@@ -7,7 +7,7 @@ export FLOW_HOME
 ASAP7_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SS_LIBS = $(foreach vt,LVT RVT SLVT,$(ASAP7_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     $(foreach group,SIMPLE AO OA,$(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
-    $(ASAP7_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+    $(foreach vt,$(FLOW_REGISTER_VTS),$(ASAP7_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 comma := ,
 empty :=
 space := $(empty) $(empty)
