@@ -17,9 +17,13 @@ export FLOW_GRADE
 # constraints; only its flow settings and build folder are its own
 DESIGN_SUFFIX := $(if $(filter lp,$(GRADE)),,$(GRADE_SUFFIX))
 
-# It takes the released tile's pins from that tile's final DEF in the released build
+# It takes the released tile's pins, which the floorplan fixes, from the released floorplan DEF
 RELEASE_BUILD ?= build
-TILE_PIN_DEF := $(if $(filter lp,$(GRADE)),$(RELEASE_BUILD)/dem_tile/final.def)
+TILE_PIN_DEF := $(if $(filter lp,$(GRADE)),$(RELEASE_BUILD)/dem_tile/floorplan.def)
+
+# It also takes RVT flops where slack allows, so every timing session of its build loads them
+FLOW_REGISTER_VTS := $(if $(filter lp,$(GRADE)),LVT RVT,LVT)
+export FLOW_REGISTER_VTS
 
 include tools/tools.mk
 include scripts/own_checks.mk

@@ -10,3 +10,6 @@ set tile_notch_m6_offset ""
 # shortens the cost buses that switch on most cycles
 set tile_place_density 0.80
 set tile_free_groups {u_compare.*}
+
+# Registers with 60 ps of setup slack at every pin after the clock tree take RVT flops
+set tile_register_swap_margin 60

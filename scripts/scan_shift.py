@@ -13,7 +13,8 @@ NLDM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/as
 LIBERTY = [f"{NLDM}/asap7sc7p5t_{group}_{vt}_TT_nldm_{date}.lib.gz"
            for vt in ("LVT", "RVT", "SLVT")
            for group, date in (("INVBUF", "220122"), ("SIMPLE", "211120"), ("AO", "211120"), ("OA", "211120"))]
-LIBERTY.append(f"{NLDM}/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib")
+LIBERTY += [f"{NLDM}/asap7sc7p5t_SEQ_{vt}_TT_nldm_220123.lib"
+            for vt in os.environ.get("FLOW_REGISTER_VTS", "LVT").split()]
 PHYSICAL = re.compile(r"^\s*(FILLER\w*|DECAP\w*|TAPCELL\w*)\s+\S+\s*\(\s*\);\s*$", re.M)
 SCAN_FLOP = re.compile(r"^\s*SDFH\w+\s+(\S+)\s*\(", re.M)
 

@@ -12,6 +12,30 @@ set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
 repair_timing -setup
+
+# A grade may move registers whose pins all have this much setup slack (ps) to RVT flops, which
+# take less power on the clock pin
+if {[info exists tile_register_swap_margin]} {
+    set swapped 0
+    foreach register [all_registers -cells] {
+        if {![regsub {_L$} [get_property $register ref_name] _R slower]} continue
+        set worst 1e9
+        foreach pin [get_pins -of_objects $register -filter "direction == output || name == D || name == SI"] {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack < $worst} {
+                set worst $slack
+            }
+        }
+        if {$worst > $tile_register_swap_margin} {
+            replace_cell $register $slower
+            incr swapped
+        }
+    }
+    puts "registers: $swapped of [llength [all_registers -cells]] moved to RVT"
+    estimate_parasitics -placement
+    repair_timing -setup
+}
+
 # A small hold margin: the flow has read hold within 1 ps of sign-off, and flat timing at the top
 # equal to the tile's own. Larger margins pad hundreds of scan hops that never fail.
 repair_hold 3

@@ -1,4 +1,5 @@
-# Corners: slow and fast by default, or those in FLOW_CORNERS; flops and clock gates are LVT only
+# Corners: slow and fast by default, or those in FLOW_CORNERS; flops and clock gates are LVT
+# unless FLOW_REGISTER_VTS names more threshold voltages for the flops
 
 set nldm $platform/lib/NLDM
 set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {ss ff}}]
@@ -12,7 +13,9 @@ foreach corner $corners {
             lappend libraries $nldm/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
         }
     }
-    lappend libraries $nldm/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
+    foreach vt [expr {[info exists ::env(FLOW_REGISTER_VTS)] ? $::env(FLOW_REGISTER_VTS) : {LVT}}] {
+        lappend libraries $nldm/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
     foreach library $libraries {
         read_liberty -corner $corner $library
     }
