@@ -244,3 +244,4 @@ include scripts/mute.mk
 include scripts/mute_checks.mk
 include scripts/power.mk
 include scripts/lp.mk
+include scripts/lp_top.mk

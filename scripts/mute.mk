@@ -3,7 +3,7 @@
 
 ECO_SOURCES := build/eco
 MUTE := $(BUILD)/dem_top_mute
-MUTE_DESIGN := designs/dem_top$(GRADE_SUFFIX)_mute.json
+MUTE_DESIGN := designs/dem_top$(DESIGN_SUFFIX)_mute.json
 MUTE_RTL := $(if $(wildcard $(MUTE_DESIGN)),$(call design_files,$(MUTE_DESIGN)))
 MUTE_ENV = FLOW_BUILD=$(MUTE) TILE_LEF=$(TOP_TILE_LEF) TILE_VIEWS=$(BUILD)/dem_tile
 

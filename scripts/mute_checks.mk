@@ -281,12 +281,14 @@ endef
 export MUTE_CHAIN_LENGTHS
 
 MUTE_SCAN_RUN = python3 scripts/scan_shift_top.py $(MUTE_CHECKS)/netlist.v $(TILE)/final.v --jobs $(SCAN_TOP_JOBS)
+MUTE_SCAN_RELEASED ?= $(SCAN_TOP)/shift/plusargs
+MUTE_ECO_LOG ?= $(MUTE)/eco.log
 
 mute-scan-shift: $(MUTE_CHECKS)/netlist.v $(SCAN_TOP_SOURCES)
 	$(call power_inputs,$(TILE)/final.v)
 	@mkdir -p $(MUTE_SCAN)
 	$(MUTE_SCAN_RUN) --work $(MUTE_SCAN)/shift | tee $(MUTE_SCAN)/shift.log
-	python3 -c "$$MUTE_CHAIN_LENGTHS" $(MUTE_SCAN)/shift/plusargs $(SCAN_TOP)/shift/plusargs $(MUTE)/eco.log
+	python3 -c "$$MUTE_CHAIN_LENGTHS" $(MUTE_SCAN)/shift/plusargs $(MUTE_SCAN_RELEASED) $(MUTE_ECO_LOG)
 
 mute-scan-shift-bad: $(MUTE_CHECKS)/netlist.v $(SCAN_TOP_SOURCES)
 	$(call power_inputs,$(TILE)/final.v)

@@ -1,6 +1,6 @@
 # The project's own checks, included from the Makefile after tools/tools.mk.
 
-.PHONY: check-slvt check-xprop check-clamps check-own-bad
+.PHONY: check-slvt check-slvt-bad check-xprop check-clamps check-own-bad
 
 OWN := $(BUILD)/ownchecks
 OWN_TOP_RTL = $(TOP_RTL)
@@ -36,9 +36,12 @@ sed -e '$(2)' $(1) > $(3)
 @! cmp -s $(1) $(3) || { echo "patch of $(1) matched nothing"; exit 1; }
 endef
 
-# SLVT share
+# SLVT share. The top is the build's own unless SLVT_TOP names another DEF.
+SLVT_TOP ?=
+SLVT_SHARE = python3 scripts/slvt_share.py --build $(BUILD)$(if $(SLVT_TOP), --top $(SLVT_TOP))
+
 check-slvt:
-	python3 scripts/slvt_share.py --build $(BUILD)
+	$(SLVT_SHARE)
 
 # Four-state reset simulation, from unknown state with the clocks stopped
 XPROP_FILES = $(OWN_TOP_RTL) $(OWN_CELL_MODELS) tb/dem_top_xprop_tb.sv
@@ -64,22 +67,24 @@ OWN_BAD := $(OWN)/bad
 SLVT_TILE := $(firstword $(wildcard $(BUILD)/dem_tile/final.v $(BUILD)/dem_tile/placed.v))
 SLVT_TILE_DEF := $(firstword $(wildcard $(BUILD)/dem_tile/final.def $(BUILD)/dem_tile/placed.def))
 
-check-own-bad:
+check-slvt-bad:
 	@mkdir -p $(OWN_BAD)
 	@test -n "$(SLVT_TILE)" || { echo "no tile netlist to derive the SLVT case from"; exit 1; }
 	sed -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(SLVT_TILE) > $(OWN_BAD)/slvt_heavy_tile.v
-	@if python3 scripts/slvt_share.py --build $(BUILD) --tile $(OWN_BAD)/slvt_heavy_tile.v > $(OWN_BAD)/slvt_heavy.log; then \
+	@if $(SLVT_SHARE) --tile $(OWN_BAD)/slvt_heavy_tile.v > $(OWN_BAD)/slvt_heavy.log; then \
 	    cat $(OWN_BAD)/slvt_heavy.log; echo "slvt_share passed a netlist with too many SLVT cells"; exit 1; fi
 	@grep -q 'above 28%' $(OWN_BAD)/slvt_heavy.log || { cat $(OWN_BAD)/slvt_heavy.log; exit 1; }
 	@echo "slvt_heavy: caught, $$(grep -m 1 'above 28%' $(OWN_BAD)/slvt_heavy.log)"
-	@if python3 scripts/slvt_share.py --build $(BUILD) --tile $(OWN_BAD)/missing.def > $(OWN_BAD)/slvt_missing.log; then \
+	@if $(SLVT_SHARE) --tile $(OWN_BAD)/missing.def > $(OWN_BAD)/slvt_missing.log; then \
 	    echo "slvt_share passed a missing file"; exit 1; fi
 	@echo "slvt_missing: caught, $$(head -n 1 $(OWN_BAD)/slvt_missing.log)"
 	@test -n "$(SLVT_TILE_DEF)" || { echo "no tile DEF to cut"; exit 1; }
 	head -n 2000 $(SLVT_TILE_DEF) > $(OWN_BAD)/cut.def
-	@if python3 scripts/slvt_share.py --build $(BUILD) --tile $(OWN_BAD)/cut.def > $(OWN_BAD)/slvt_cut.log; then \
+	@if $(SLVT_SHARE) --tile $(OWN_BAD)/cut.def > $(OWN_BAD)/slvt_cut.log; then \
 	    echo "slvt_share passed a cut DEF"; exit 1; fi
 	@echo "slvt_cut: caught, $$(head -n 1 $(OWN_BAD)/slvt_cut.log)"
+
+check-own-bad: check-slvt-bad
 	$(call own_patch,rtl/dem_top.v,s/(pmic_enable && !sclk_rst)/pmic_enable/,$(OWN_BAD)/enable/dem_top.v)
 	$(call own_bad,xprop_enable,dem_top_xprop_tb,$(filter-out rtl/dem_top.v,$(XPROP_FILES)) $(OWN_BAD)/enable/dem_top.v,,pmic_dem_en is)
 	$(call own_patch,rtl/dem_apb_slave.v,/if (rst) begin/$(comma)/end else begin/{/pslverr <= 1.b0;/d},$(OWN_BAD)/pslverr/dem_apb_slave.v)

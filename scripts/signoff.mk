@@ -13,10 +13,12 @@ FLAT_ENV = FLAT_CONSTRAINTS=$(TOP_CONSTRAINTS) FLAT_TILE_RUN=$(SIGNOFF_TILE_RUN)
 
 .PHONY: signoff signoff-grade signoff-tile signoff-top own-checks flat-timing flat-timing-bad ir-maps ir-maps-bad
 
-# Both speed grades, one after the other, so that one sign-off runs at a time
+# Both speed grades, then the power-recovered tile and its top, one after the other, so that one
+# sign-off runs at a time
 signoff:
 	$(MAKE) signoff-grade
 	$(MAKE) GRADE=g1000 BUILD=$(BUILD)/g1000 signoff-grade
+	$(MAKE) GRADE=lp BUILD=$(BUILD)/lp RELEASE_BUILD=$(BUILD) signoff-lp
 
 signoff-grade: signoff-tile signoff-top own-checks mute-own-checks
 
