@@ -21,9 +21,10 @@ SYNTH_INPUTS = tools/synth.tcl
 # the selector loop needs the faster cells there. It also maps at high effort.
 SYNTH_GRADE_g1000 = SYNTH_DONT_USE="*_ASAP7_75t_R" SYNTH_EFFORT=high
 # The power-recovered tile (GRADE=lp) maps with a price on power, replaying the port trace of the
-# tile bench's workload. Clock gating stays off, so that every register keeps its place on the
-# tree and in the scan chains.
-SYNTH_GRADE_lp = SYNTH_POWER_VCD=$(TILE)/workload_ports.vcd SYNTH_POWER_WEIGHT=4
+# tile bench's workload, at the longest search, which gave both less area and less power than the
+# default effort. Clock gating stays off, so that every register keeps its place on the tree and
+# in the scan chains.
+SYNTH_GRADE_lp = SYNTH_EFFORT=max SYNTH_POWER_VCD=$(TILE)/workload_ports.vcd SYNTH_POWER_WEIGHT=2
 SYNTH_GRADE_INPUTS_lp = $(TILE)/workload_ports.vcd
 SYNTH_GRADE = $(SYNTH_GRADE_$(GRADE))
 SYNTH_GRADE_INPUTS = $(SYNTH_GRADE_INPUTS_$(GRADE))
