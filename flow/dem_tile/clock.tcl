@@ -3,8 +3,11 @@
 set start placed
 source flow/dem_tile/setup.tcl
 
+if {![info exists tile_clock_options]} {
+    set tile_clock_options {}
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable
+    -sink_clustering_enable {*}$tile_clock_options
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again with it built
