@@ -57,5 +57,12 @@ mute, record runs                   top    sign-off, both grades          +64.2,
 mute, release runs                  top    release, PASS x2               +64.2, +59.4    0         +7.4, +3.8    0         0    1,427, 1,442     mute.rst
 make signoff --release, da64ace     both   FAIL (850 MHz mute, bench)     +48.1 .. +64.2  0         +2.9 .. +7.4  0         0    n/a              mute.rst
 make signoff --release, c48170d     both   release, PASS x6               +37.2 .. +64.2  0         +2.9 .. +9.0  0         0    n/a              mute.rst
+power of the released tile          tile   sign-off --only power          n/a             n/a       n/a           n/a       n/a  3,531            power.rst
+lp, no trial buffers kept           tile   ECO; 14.541 mW                 +33.3           0         +7.5          0         n/a  3,578            power.rst
+lp, layout priced on workload       tile   ECO; 13.95 mW estimated        +24.9           0         +5.5          0         n/a  3,539            power.rst
+lp, compare anchored, 0.80          tile   route, FAIL (1 gcell edge)     n/a             n/a       n/a           1         n/a  n/a              power.rst
+lp, compare free, 0.80              tile   ECO; 13.568 mW                 +27.0           0         +4.0          0         n/a  3,534            power.rst
+lp, synthesis priced, w=4           tile   ECO; 12.600 mW, 54.1 % of L    +27.7           0         +5.1          0         n/a  3,680            power.rst
+lp, released pins, RVT flops        tile   sign-off, FAIL (record)        +42.2           0         +6.6          0         0    3,646            power.rst
+lp, longest search w=2, 0.75        tile   sign-off, PASS; 11.883 mW      +47.1           0         +5.6          0         0    3,477            power.rst
 ==================================  =====  =============================  ==============  ========  ============  ========  ===  ===============  ====================
-

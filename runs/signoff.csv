@@ -27,6 +27,20 @@ dem_tile_g1000,setup_slack_ns,0.037209
 dem_tile_g1000,synth_cells,22257
 dem_tile_g1000,timed_endpoints,10974
 dem_tile_g1000,wire_length_um,210993
+dem_tile_lp,bench_latency_cycles,4
+dem_tile_lp,bench_samples_per_cycle,1
+dem_tile_lp,cell_area_um2,3476.99
+dem_tile_lp,core_area_um2,9069.93
+dem_tile_lp,die_area_um2,9069.93
+dem_tile_lp,excepted_endpoints,0
+dem_tile_lp,exceptions,1
+dem_tile_lp,hold_slack_ns,0.005614
+dem_tile_lp,period_ns,1.176
+dem_tile_lp,power_mw,11.8826
+dem_tile_lp,setup_slack_ns,0.047069
+dem_tile_lp,synth_cells,22718
+dem_tile_lp,timed_endpoints,10974
+dem_tile_lp,wire_length_um,183125
 dem_top,bench_latency_cycles,6
 dem_top,bench_samples_per_cycle,8
 dem_top,bench_workload_from_ns,4348

@@ -715,6 +715,8 @@ def breakdown(args):
     out = []
     title = f"Power breakdown of {module}"
     out += [heading(title, "="), ""]
+    out.append("Written by scripts/power_breakdown.py from a sign-off run; not edited by hand.")
+    out.append("")
     out.append(f"Run {run} at the TT corner. Read from the run: power/instances.tsv, activity/activity.tcl, "
                f"report.json and layout/export.tcl, whose {len(lefs)} LEF files give the pin directions. "
                f"Layout: {def_path} and {netlist_path}.")
