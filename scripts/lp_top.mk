@@ -75,15 +75,17 @@ signoff-top-lp: signoff-tile-lp top-lp $(LP_FROZEN_START) $(ECO_SOURCES)/rtl/pat
 
 # Own checks. Flat timing and the IR maps read the sign-off runs of dem_tile_lp and dem_top_lp,
 # which SIGNOFF_TILE_RUN and SIGNOFF_TOP_RUN name for this grade.
-LP_TILE_CHECKS := check-floorplan check-floorplan-bad equiv-final-tile equiv-final-bad scan-shift-tile scan-shift-tile-bad
+LP_TILE_CHECKS := check-floorplan check-floorplan-bad check-pins check-pins-bad equiv-final-tile equiv-final-bad \
+    scan-shift-tile scan-shift-tile-bad
 LP_TOP_CHECKS := check-abstract-lp check-abstract-lp-bad check-slvt-lp equiv-final-lp equiv-final-lp-bad lp-mute-checks views-lp
 LP_RUN_CHECKS := flat-timing flat-timing-bad ir-maps ir-maps-bad
 
 lp-own-checks: signoff-top-lp
-	$(MAKE) $(LP_TILE_CHECKS) $(LP_TOP_CHECKS) $(LP_RUN_CHECKS)
+	$(MAKE) $(LP_TILE_CHECKS) $(LP_TOP_CHECKS) $(LP_RUN_CHECKS) PINS_DEF=$(TILE)/final.def
 
 # The checks that need no sign-off run
-lp-tile-checks: $(LP_TILE_CHECKS)
+lp-tile-checks:
+	$(MAKE) $(LP_TILE_CHECKS) PINS_DEF=$(TILE)/final.def
 lp-top-checks: $(LP_TOP_CHECKS)
 
 # SLVT share of the recovered tile, the top's own cells and the design
