@@ -94,6 +94,25 @@ dem_top_g1000_mute,setup_slack_ns,0.059435
 dem_top_g1000_mute,synth_cells,7378
 dem_top_g1000_mute,timed_endpoints,13671
 dem_top_g1000_mute,wire_length_um,155286
+dem_top_lp,bench_latency_cycles,6
+dem_top_lp,bench_mute_latency_max_ns,63.784
+dem_top_lp,bench_mute_latency_min_ns,13.592
+dem_top_lp,bench_samples_per_cycle,8
+dem_top_lp,bench_workload_from_ns,4348
+dem_top_lp,bench_workload_to_ns,6700
+dem_top_lp,cell_area_um2,1426.52
+dem_top_lp,core_area_um2,87867.5
+dem_top_lp,die_area_um2,87867.5
+dem_top_lp,excepted_endpoints,10864
+dem_top_lp,exceptions,17
+dem_top_lp,hold_slack_ns,0.007353
+dem_top_lp,max_delays_ns,11.176
+dem_top_lp,period_ns,1.176
+dem_top_lp,power_mw,97.6496
+dem_top_lp,setup_slack_ns,0.063515
+dem_top_lp,synth_cells,7480
+dem_top_lp,timed_endpoints,13671
+dem_top_lp,wire_length_um,157569
 dem_top_mute,bench_latency_cycles,6
 dem_top_mute,bench_mute_latency_max_ns,63.784
 dem_top_mute,bench_mute_latency_min_ns,13.592
