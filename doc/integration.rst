@@ -702,6 +702,65 @@ The library has no isolation cells, so the clamps are ordinary AND gates of
 ``dem_clamp`` in PD_TOP, which the UPF names as the isolation of PD_DEM's
 outputs with a clamp value of 0.
 
+Low-power build
+---------------
+
+The 850 MHz grade also comes as a low-power build, ``dem_tile_lp`` under
+``dem_top_lp``. It has the function, pins, pin layers, pin order and outline of
+release 1.2, so its tile drops into the channel-mute top unchanged: the tile's
+abstract is the released ``dem_tile.lef`` byte for byte, and the top's netlist,
+DEF and database are those of ``dem_top_mute``. Only the inside of the tile
+differs. It is synthesized with a price on the power of the tile bench's
+workload, placed more densely with the compare array free, and 2,137 of its
+2,176 flops are RVT. A chip that takes the low-power build replaces the
+tile's GDS, Liberty and netlist and the top's GDS, and keeps every other view.
+
+``make GRADE=lp BUILD=build/lp views-lp`` writes and reads back both levels'
+views beside the released ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - View
+     - Path under ``build/``
+     - Differs from release 1.2
+   * - tile abstract (LEF)
+     - ``views/dem_tile_lp/dem_tile.lef``
+     - no, the same file
+   * - tile GDS, netlist
+     - ``views/dem_tile_lp/dem_tile.gds``, ``dem_tile.v``
+     - yes
+   * - tile Liberty and SPEF, SS, TT and FF
+     - ``views/dem_tile_lp/dem_tile_SS.lib`` and so on
+     - yes
+   * - tile SDC, func and shift
+     - ``views/dem_tile_lp/dem_tile_func.sdc`` and so on
+     - no, the same constraints
+   * - top GDS, recovered tiles merged
+     - ``views/dem_top_lp/dem_top.gds``
+     - yes, in the tiles only
+   * - top netlist, abstract, SPEF, SDC, UPF
+     - ``views/dem_top_lp/``
+     - no, those of ``dem_top_mute``
+   * - top Liberty, SS, TT and FF
+     - ``views/dem_top_lp/dem_top_SS.lib`` and so on
+     - yes, through the tile's arcs
+
+The power on the workload, from the whole sign-off runs at TT:
+
+========================  ===========  ==========  =================
+Configuration             release 1.2  low-power   target
+========================  ===========  ==========  =================
+tile                      14.109 mW    11.883 mW   at most 12.70 mW
+top with its eight tiles  115.46 mW    97.65 mW    at most 104.50 mW
+========================  ===========  ==========  =================
+
+The low-power tile keeps setup slack of +47.1 ps at SS (release 1.2: +48.1
+ps) and hold of +5.6 ps at FF. Its IR share is 0.311 % of the supply, against
+0.273 % before and the tile's 0.4 %, because the same current flows in a
+denser compare array. The record of the recovery is ``runs/power.rst``.
+
 Checks outside sign-off
 -----------------------
 

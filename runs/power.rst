@@ -214,6 +214,14 @@ clock-pin power fell by 0.14 mW with the RVT flops. The IR share rose from
 0.273 % to 0.311 % of the supply, still under the tile's 0.4 %, because the
 same current now flows in a denser array.
 
+At the top (``dem_top_lp``, whose own layout is that of ``dem_top_mute``), the
+eight recovered tiles count 95.06 mW and the top's own cells 2.59 mW as
+before, 97.65 mW against 115.46 mW in release 1.2 and the goal of 104.50 mW.
+Its whole sign-off run gave SIGNOFF PASS with 30 checks passed, setup +63.5 ps
+and hold +7.4 ps; flat timing through both levels gave setup +46.7 ps and hold
++7.5 ps, and the IR drop through the levels at 1.25 times the peak is 0.82 %
+on VDD, 0.99 % on VDD_DEM and 1.32 % on VSS.
+
 The remaining power is still the compare array (54 %) and the filters
 (30 %). Both are shaped by the RTL: each of the fifteen costs goes, twice, to
 28 comparators, and every comparator switches on about half the cycles.
