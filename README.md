@@ -23,7 +23,108 @@ the hand-off views and what differs between the grades, are in
 
 ## Status
 
-This is **release 1.2**: the channel mute (`CHAN_MUTE` at 0x018, specified in
+### Release 1.3, power recovery (in progress)
+
+Release 1.3 takes back power that the 850 MHz tile's implementation spent,
+with the released RTL, pins, outline and constraints. The recovered tile,
+`dem_tile_lp`, is built by `make GRADE=lp BUILD=build/lp` into `build/lp/`,
+with its own flow settings in `flow/grade_lp.tcl`: synthesis and layout priced
+on the power of the tile bench's workload, the compare array placed freely at
+density 0.75, and RVT flops where 60 ps of setup slack allow. Its abstract is
+the released `dem_tile.lef` byte for byte, so `dem_top_lp` is the release 1.2
+top with channel mute (`dem_top_mute`), netlist, DEF and database unchanged,
+over eight recovered tiles. The breakdown, the attempts and what was not
+tried are in `runs/power.rst`; the integration notes have a section
+Low-power build.
+
+![The recovered tile, routed](doc/images/lp/dem_tile_lp_routed.png)
+
+| target | limit | release 1.2 | recovered | run |
+|---|---|---|---|---|
+| tile power on the workload | at most 12.70 mW | 14.109 mW | 11.883 mW (-15.8%) | whole sign-off runs |
+| top power with its tiles | at most 104.50 mW | 115.46 mW | 97.65 mW (-15.4%) | whole sign-off runs |
+| tile setup at SS, func and shift | at least +23.5 ps | +48.1 ps | +47.1 ps | whole sign-off run, goal |
+| tile hold at FF | 0 | +5.3 ps | +5.6 ps | whole sign-off run |
+| tile share of the L | 52% (51 to 53%) | 52.3% | 51.5% | `make GRADE=lp BUILD=build/lp check-floorplan` |
+| tile IR share | 0.4% | 0.273% | 0.311% | whole sign-off run |
+| SLVT share | at most 28% | tile 7.23%, design 6.99% | tile 2.71%, design 2.69% | `make GRADE=lp BUILD=build/lp check-slvt-lp` |
+| ports, pins, pin order, outline | the released tile's | | unchanged | sign-off frozen check, `check-pins`, `check-abstract-lp` |
+| final netlist equal to the released RTL | every point | 63 of 63 | 63 of 63 | `make GRADE=lp BUILD=build/lp equiv-final-tile` |
+| scan shift, both chains | as released | pass | pass | `make GRADE=lp BUILD=build/lp scan-shift-tile` |
+| top setup at SS, hold at FF, every mode | 0 | +64.2 ps, +7.4 ps | +63.5 ps, +7.4 ps | whole sign-off runs |
+| flat timing, both levels, every mode | 0 | setup +48.0 ps, hold +5.3 ps | setup +46.7 ps, hold +7.5 ps | `make GRADE=lp BUILD=build/lp flat-timing` |
+| IR drop at 1.25 x peak, through the levels | 3% | VDD 0.82%, VDD_DEM 1.12%, VSS 1.35% | VDD 0.82%, VDD_DEM 0.99%, VSS 1.32% | `make GRADE=lp BUILD=build/lp ir-maps` |
+| top's own layout | that of `dem_top_mute` | | 0 cells moved, added or resized, 0 nets rerouted; netlist, DEF and database the same files | sign-off frozen check, `check-abstract-lp` |
+| clamps, reset, power-off, scan shift of 18 chains, with the recovered tile netlists | as released | pass | pass, each bad input caught | `make GRADE=lp BUILD=build/lp lp-top-checks` |
+| top's equivalence with the patched RTL | every point | 644 of 644 | the same netlist and proof, 644 of 644 | `make GRADE=lp BUILD=build/lp equiv-final-lp` |
+| all instances | about 220,000 | 219,810 | 214,090 (tile 25,433, top's own 10,626) | `check-slvt-lp` |
+
+| configuration | verdict | run |
+|---|---|---|
+| `dem_tile_lp` | SIGNOFF PASS (29 passed) with `--release` | whole run on the working build, record rows compared |
+| `dem_top_lp` | SIGNOFF PASS (31 passed) with `--release` | whole run on the working build, record rows compared |
+
+The first whole runs of both wrote their record rows (28 and 30 passed, the
+record not yet compared); the `--release` runs then compared them. The
+recovered tile's own checks pass and each catches its bad input: the
+floorplan check (51.5% of the L), the pins against the released tile's, the
+final netlist's equivalence with the released RTL (63 of 63; a changed gate
+refuted), the scan shift through both chains (a cut chain caught), and the
+SLVT share. The top's own checks pass with the recovered tile netlists and
+catch theirs: flat timing in all six mode and corner points (a 600 ps sclk
+caught), the IR maps (a 25 mV drop caught), the clamp, reset and power-off
+runs and the scan shift of all 18 chains, the UPF and clamp structure, the
+abstract identity (a moved pin caught), and the equivalence by the ECO'd
+top's proof (a changed gate caught). The hand-off views of both levels are
+under `build/views/dem_tile_lp/` and `build/views/dem_top_lp/`, each read
+back.
+
+A dry run of `bash .ci/run` in a clean clone of commit `2924104` with an empty
+HOME passed 25 of 25 steps in 16 minutes (release 1.2: 31 minutes), with the
+steps now in three lanes side by side and the recovered tile's placement,
+early checks and pin check added. A second dry run, of commit `c2bd07e`, passed
+25 of 25 in 17 minutes beside a whole sign-off run of `dem_top_lp`.
+
+The released configurations' final netlists and DEFs, rebuilt by make from a
+copy of the release build with the flow changes of this release (pins taken
+from a DEF, grade settings for density, anchors, clock tree and flops, the
+grade's hook folder, the RVT flop libraries), came out as the same files as
+those of the clean release 1.2 run, both grades, tiles, tops and ECO'd tops.
+
+**Release 1.3 is not stated yet.** The clean `make signoff
+SIGNOFF_FLAGS=--release` from a fresh checkout, which now runs all eight
+configurations one after the other, has not been run, and neither have the
+six released configurations' sign-off runs on this release's sources. The
+figures above come from the whole sign-off runs of `dem_tile_lp` and
+`dem_top_lp` on the working build, whose sources are those of commit
+`054c05e` for the tile and `6f35f96` for the top's configuration (later
+commits change checks, CI and documents). Release 1.2, below, stays the
+signed-off release.
+
+Open in release 1.3:
+
+- The clean `make signoff` of all eight configurations, and the release
+  statement that waits on it.
+- The floorplan band sets the synthesis: the longest search at a power weight
+  of 0.4 gave the least area and power (2,943 um2, 7.94 mW by the estimate) but
+  routed to 49.3% of the L, under the band, so weight 2 (51.5%) was taken.
+- The recovered tile's IR share rose from 0.273% to 0.311% of the supply, under
+  its 0.4%, as the same current flows in a denser compare array.
+- The lp flow at density 0.80 overflowed the global routes or pushed clock
+  slews past the flow's 60 ps in some runs, so 0.75 was taken; a change to the
+  netlist may need the clock tree settings looked at again.
+- The top's frozen check starts from the DEF that the ECO'd top's own sign-off
+  run wrote, since sign-off refuses the final DEF itself, which is this top's
+  DEF byte for byte; the run folder of `dem_top_mute` must exist.
+- The top's equivalence is the ECO'd top's proof, taken over because the
+  netlist is the same file and every input of that proof is unchanged; it is
+  not run again.
+- Sign-off's power check counts activity without cell delays, so glitch power
+  is left out of every figure above.
+
+### Release 1.2
+
+Release 1.2 is the channel mute (`CHAN_MUTE` at 0x018, specified in
 `doc/mute.rst`) made as a functional ECO on both released tops, with two new
 sign-off configurations, `dem_top_mute` (850 MHz) and `dem_top_g1000_mute`
 (1 GHz). The released design is not edited: the RTL and bench changes are
@@ -235,11 +336,12 @@ which also says which tool runs each step. Nothing is fetched from outside.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile through global placement and scan stitching with its equivalence proof and floorplan check, the top's synthesis, the early sign-off checks of both levels, the reset and clamp simulations, the notch response of the coefficients, and the floorplan check on its bad inputs; for the 1 GHz grade the function of both levels, the tile's flow through global placement, the top's synthesis and the early checks; for the channel mute the patched sources, the patched top's design and bench at both grades, and the synthesis of the patched RTL and of the patch logic |
-| `make signoff` | (with `SIGNOFF_FLAGS=--release` for a release) both grades, one after the other: both levels from a clean checkout to GDS, then the channel-mute ECO on each top, the whole sign-off of each of the three configurations of a grade, then flat timing, IR maps, the scan shift simulations, the floorplan checks, the equivalence proofs of the final netlists, the power-off, reset and clamp simulations on the final netlists and the other own checks, each with its bad input |
+| `bash .ci/run` | the landing checks, in three lanes side by side: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile through global placement and scan stitching with its equivalence proof and floorplan check, the top's synthesis, the early sign-off checks of both levels, the reset and clamp simulations, the notch response of the coefficients, and the floorplan check on its bad inputs; for the 1 GHz grade the function of both levels, the tile's flow through global placement, the top's synthesis and the early checks; for the channel mute the patched sources, the patched top's design and bench at both grades, and the synthesis of the patched RTL and of the patch logic; for the power-recovered tile its flow through global placement with the equivalence proof and floorplan check, its early sign-off checks and its pins against the released tile's |
+| `make signoff` | (with `SIGNOFF_FLAGS=--release` for a release) both grades, one after the other, and then the power-recovered tile and its top: both levels from a clean checkout to GDS, then the channel-mute ECO on each top, the whole sign-off of each of the three configurations of a grade, then flat timing, IR maps, the scan shift simulations, the floorplan checks, the equivalence proofs of the final netlists, the power-off, reset and clamp simulations on the final netlists and the other own checks, each with its bad input |
 | `make eco-mute`, `make mute` | the channel-mute ECO on the grade's released top: the patched sources in `build/eco/`, the patched RTL's synthesis (the equivalence reference), the patch logic, the ECO stage, GDS with the tiles merged and the picture, in `build/dem_top_mute/` |
 | `make views-mute`, `make mute-checks`, `make equiv-final-mute` | the ECO'd top's hand-off views under `build/views/dem_top_mute/`, each read back; its netlist checks with channels muted (`mute-checks-bad` their bad inputs); its equivalence with the patched RTL (`equiv-final-mute-bad` refutes the released netlist) |
 | `make GRADE=g1000 TARGET` | any target below for the 1 GHz grade, in `build/g1000/` |
+| `make GRADE=lp BUILD=build/lp TARGET` | the power-recovered tile: `tile`, `signoff-tile-lp`, `top-lp`, `signoff-top-lp`, `lp-tile-checks`, `lp-top-checks`, `views-lp`, or `signoff-lp` for all of it; `power-breakdown POWER_RUN=build/signoff/NAME` breaks a sign-off run's power down by unit, cell class and layer |
 | `make views` | the hand-off views of both levels under `build/views/`, each read back: LEF, GDS, Liberty at SS, TT and FF, netlist, SPEF of each corner, SDC of each mode, and the UPF |
 | `make doc-images`, `make doc-tables` | the IR maps and layout picture of the integration notes, and their notch and bump tables |
 | `make tile` | the tile through GDS, abstract and timing views |
@@ -257,12 +359,12 @@ when the content of its inputs changes.
 | `tb/` | self-checking testbenches of both levels, the benches of the reset, clamp and power-off simulations, and the list of open items (`tb/pending`) |
 | `eco/` | the channel-mute ECO's changes to the RTL and the benches, as patches that make applies to copies in `build/eco/` |
 | `constraints/` | SDC by level and mode, with `_g1000` folders for the 1 GHz grade |
-| `flow/` | the Tcl flow library, the scripts of each block, and each grade's settings (`grade.tcl`, `grade_g1000.tcl`) |
+| `flow/` | the Tcl flow library, the scripts of each block, and each build's settings (`grade.tcl`, `grade_g1000.tcl`, and `grade_lp.tcl` for the power-recovered tile) |
 | `tools/` | tool settings, the synthesis script and the make include |
 | `scripts/` | the project's own checks, the view and picture generators, the GDS merge and the CI script |
 | `signoff/` | sign-off configurations of both grades and the locked limits |
 | `designs/` | design descriptions for sign-off |
 | `upf/` | power intent |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | table of runs and their records; `runs/probe/` the configurations that timed the released layouts at 1 GHz |
+| `runs/` | table of runs and their records; `runs/probe/` the configurations that timed the released layouts at 1 GHz; `runs/power/` the power breakdowns that `scripts/power_breakdown.py` wrote |
 | `tests/` | bad inputs of the project's own checks, the mutant proofs, and the test of the channel mute's fetch that shows the one mutant the top bench cannot |
