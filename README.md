@@ -90,6 +90,10 @@ copy of the release build with the flow changes of this release (pins taken
 from a DEF, grade settings for density, anchors, clock tree and flops, the
 grade's hook folder, the RVT flop libraries), came out as the same files as
 those of the clean release 1.2 run, both grades, tiles, tops and ECO'd tops.
+The recovered tile, built again by make from an empty `build/lp/` beside that
+copy (commit `800e27e`), came out with the same port trace, synthesized
+netlist, final netlist, DEF, abstract and Liberty as the working build; its GDS
+differs only in the dates of its structures.
 
 **Release 1.3 is not stated yet.** The clean `make signoff
 SIGNOFF_FLAGS=--release` from a fresh checkout, which now runs all eight
