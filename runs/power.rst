@@ -15,8 +15,8 @@ from the router's own replay of the same test's port trace
 (``build/lp/dem_tile/workload_ports.vcd``) at TT, on the final database with
 its extracted parasitics ("final") or on the clock-tree database with
 placement parasitics ("CTS"). On the released tile the final estimate reads
-14.37 mW against 14.109 mW at sign-off, and every later pair kept that 1.8 %
-offset, so estimates are compared with estimates only.
+14.37 mW against 14.109 mW at sign-off, and every later pair stayed within
+1.7 to 1.9 % of each other, so estimates are compared with estimates only.
 
 Where the power goes
 --------------------
@@ -50,12 +50,14 @@ rest               0.26   1.8    hold, port buffers  0.09   0.6
 Sign-off's own split is 0.90 mW clock, 3.02 mW sequential and 10.19 mW
 combinational. Three shares stand out:
 
-- The pair compare takes 57 % of the tile. Its 15,542 cells are the 630
-  comparators of stage C and the buffer trees that carry each element's two
-  costs (16 bits each, switching on about half the cycles) to the 28 to 83
-  comparator inputs that read them. Of its 8.04 mW, 5.09 mW is switching.
+- The pair compare takes 57 % of the tile. Its 630 registers and 15,542 other
+  cells are the comparators of stage C and the buffer trees that carry each
+  element's two costs (16 bits each, switching on about half the cycles) to
+  the 28 to 83 comparator inputs that read them. Of its 8.04 mW, 5.09 mW is
+  switching in its logic and buffers.
 - The 3,307 buffers that timing-driven placement kept take 30 % (4.25 mW, 3.75
-  of it switching). Nearly all of them sit on those cost buses.
+  of it switching). They sit on nets of high fanout: the ten signal nets that
+  switch the most wire all leave a buffer and have 19 to 32 loads.
 - The flops take 21 % (3.02 mW), 2.68 mW of it internal power at the clock
   pin, which the 2,176 LVT registers pay every cycle.
 
@@ -104,6 +106,22 @@ of the L in the project's floorplan check (51 to 53 % allowed).
      density 0.75, BUFx12 tree
 ===  ============================================  =========  ==========  =====  ======  ====================================
 
+The attempts with a sign-off power run, by share (mW), with their placed
+cells (fill, decap and taps left out) and routed wire from their final DEF.
+Row 5a is attempt 5 before the RVT flops (its power run
+``build/so/power_lp1``); its layout was not kept.
+
+===  ======  ========  =========  =====  ==========  =============  ======  =======
+#    total   internal  switching  clock  sequential  combinational  cells   wire um
+===  ======  ========  =========  =====  ==========  =============  ======  =======
+0    14.109  6.253     7.831      0.897  3.021       10.190         26,148  215,796
+1    14.541  6.516     8.002      0.942  3.045       10.554         25,559  222,459
+3    13.568  6.110     7.437      0.914  3.012       9.642          25,711  185,150
+4    12.600  5.617     6.966      0.929  3.047       8.624          26,506  185,409
+5a   12.519  5.533     6.970      0.834  3.050       8.636          n/a     n/a
+6    11.883  5.280     6.591      0.801  2.864       8.218          25,433  183,125
+===  ======  ========  =========  =====  ==========  =============  ======  =======
+
 Attempt 1 let timing-driven placement drop its trial buffers
 (``-keep_resize_below_overflow 0``). The repair buffers fell from 3,307 to 889,
 but repair after the clock tree rebuilt and cloned logic around the
@@ -118,7 +136,8 @@ compare registers from their anchor box over the west half, so that the
 placer packs the array and its buffer trees closer, at a target density of
 0.80 instead of 0.62. With the anchors kept, 0.80 overflowed one gcell edge of
 the global routes; freed, the array routed. The repair buffers fell to 2,985
-and the switched wire shortened, for 3.8 % at sign-off.
+and the switched wire from 77,035 to 65,394 um per cycle (breakdown of its
+power run, ``build/so/power_e6``), for 3.8 % at sign-off.
 
 Attempt 4 priced power in synthesis too: synthesis replays the same port
 trace and weighs 1 % of power against 4 % of area, with clock gating off so
@@ -126,12 +145,14 @@ that every register stays on the tree and in the scan chains. The comparators
 were mapped anew (AO32 chains became AO221 and AO22 gates), and the tile came
 to 12.600 mW, 10.7 % below the release. Its area grew by 180 um2 in synthesis,
 though, and the routed tile filled 54.1 % of the L, over the floorplan's
-band. With clock gating on, synthesis put 13 gates into the tile, which the
-scan chains cannot shift through, so that variant was stopped at the clock
-tree. Weight 1 overflowed two gcell edges of the global routes at 0.80.
+band. With clock gating on, synthesis put 13 gates into the tile. They have
+no scan enable, so by reasoning the registers behind them would not shift
+while their enable is low; that variant failed the flow's clock slew limit at
+the clock tree and was not pursued. Weight 1 overflowed two gcell edges of the global routes at 0.80.
 
 Attempt 5 took the released tile's pins as they stand in its floorplan DEF
-(the placer had moved them, which changed the abstract), and moved every
+(the pin placer had put them elsewhere for the new netlist, which changed the
+abstract), and moved every
 register with 60 ps of setup slack at each of its pins to the RVT flop after
 the clock tree. 2,108 of the 2,176 flops moved, and a whole sign-off run of it
 passed every check but the record (12.43 mW, setup +42.2 ps). The project's
@@ -154,9 +175,12 @@ longest search, w=2     3,109       7.98
 
 The longest search gives both less area and less power than the default one.
 Its smallest netlist (w=0.4) routed to 49.3 % of the L, under the band, and
-w=2 came to 51.5 %. At 0.80 that netlist's global routes detoured enough to
-push a clock slew to 65.8 ps, over the flow's 60 ps limit, so the density
-went back to 0.75 and the tree levels above the leaves were given BUFx12.
+w=2 came to 51.5 %. At 0.80 the clock slews on global routes were fragile:
+the w=0.5 netlist saw 67.7 ps at a tree buffer's input, over the flow's 60 ps
+limit, which BUFx12 on the tree levels above the leaves brought to 50.0 ps,
+but the w=2 netlist still saw 65.8 ps with them, and 66.1 ps with tree
+buffers at most 40 um apart as well. At 0.75 with BUFx12 it routed with
+56.6 ps.
 Its whole sign-off run (``build/signoff/dem_tile_lp``, on the build of commit
 ``054c05e``) gave SIGNOFF PASS with 28 checks passed, 11.883 mW, setup +47.1 ps
 and hold +5.6 ps.
