@@ -98,9 +98,10 @@ differs only in the dates of its structures.
 **Release 1.3 is not stated yet.** The clean `make signoff
 SIGNOFF_FLAGS=--release` from a fresh checkout, which now runs all eight
 configurations one after the other, has not been run. Of the six released
-configurations, `dem_tile` was run again with `--release` on the sources of
-commit `800e27e` and its working build (SIGNOFF PASS, 28 passed, record rows
-compared); the other five have not been run again on this release's sources. The
+configurations, `dem_tile` and `dem_top_mute` were run again with `--release`
+on the sources of commit `800e27e` and their working build (SIGNOFF PASS, 28
+and 31 passed, record rows compared); the other four have not been run again
+on this release's sources. The
 figures above come from the whole sign-off runs of `dem_tile_lp` and
 `dem_top_lp` on the working build, whose sources are those of commit
 `054c05e` for the tile and `6f35f96` for the top's configuration (later
