@@ -759,7 +759,9 @@ top with its eight tiles  115.46 mW    97.65 mW    at most 104.50 mW
 The low-power tile keeps setup slack of +47.1 ps at SS (release 1.2: +48.1
 ps) and hold of +5.6 ps at FF. Its IR share is 0.311 % of the supply, against
 0.273 % before and the tile's 0.4 %, because the same current flows in a
-denser compare array. The record of the recovery is ``runs/power.rst``.
+denser compare array. Both low-power configurations give SIGNOFF PASS with
+``--release`` in release 1.3, beside the six released ones. The record of the
+recovery is ``runs/power.rst``.
 
 Checks outside sign-off
 -----------------------

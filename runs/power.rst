@@ -268,3 +268,63 @@ What was not done
   RTL's, and most of the remaining power is there. A later release could
   share one cost mux per element between its comparators, or compare fewer
   bits, but that is an RTL change.
+
+Clean build
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh checkout of commit
+``2714d22``, with an empty ``build/`` (started on 2026-12-25 at 21:08 UTC,
+334 minutes), rebuilt both grades and the recovered tile from synthesis to
+GDS, made the ECO on each grade's released top, took the 850 MHz ECO'd top
+over for ``dem_top_lp``, and ran ``signoff run --release`` on each
+configuration in a run of its own, one after the other, with the record rows
+compared::
+
+    SIGNOFF PASS dem_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dem_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dem_top_mute: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS dem_tile_g1000: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dem_top_g1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dem_top_g1000_mute: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS dem_tile_lp: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dem_top_lp: 31 passed; not applicable: antenna, rebuilt, faults
+
+After the sign-off runs of each grade, and after those of the recovered tile
+and its top, it ran every own check of that build, each also on its bad input,
+and all of them passed or caught their bad inputs. While the 850 MHz grade
+ran, make built the 1 GHz tile and top and the recovered tile through their
+flows in the same checkout (``make GRADE=g1000 BUILD=build/g1000 tile top``
+and ``make GRADE=lp BUILD=build/lp RELEASE_BUILD=build tile``, each in its own
+build folder), which the run then found up to date. No two sign-off runs
+overlapped.
+
+The run's results were held to the earlier runs:
+
+- The synthesized and final netlists and the final DEFs of the six released
+  configurations, and the released abstracts, are the same files as in the
+  clean run of release 1.2. Their GDS have the same content
+  (``scripts/gds_same.py``, which leaves the header dates out and reports a
+  box moved by one database unit).
+- The recovered tile's synthesized and final netlists, DEF and abstract are
+  the same files as in the working build whose sign-off runs gave the figures
+  above, and its GDS has the same content.
+- Every figure in the sign-off reports of all eight configurations equals
+  that of the earlier run (release 1.2's clean run for the six released ones,
+  the working build's ``--release`` runs for ``dem_tile_lp`` and
+  ``dem_top_lp``), but for the time that the bench took.
+
+Lines from the recovered build's own checks::
+
+    utilization 51.5% of the L (allowed 51.0 to 53.0%), 0 in the notch
+    pins: 73 signal pins read, 73 in the released tile
+    equiv final dem_tile: 63 points, 63 proved (27 outputs, 36 register inputs, 0 tile pins; 2188 registers, 27573 physical cells left out)
+    equiv final dem_tile: caught the changed netlist, 63 points, 1 failed (refuted at element_en[1])
+    FIGURE slvt_share_tile 2.71
+    FIGURE slvt_share_design 2.69
+    equiv final dem_top_lp: build/lp/dem_top_lp/final.v is build/dem_top_mute/final.v, proved in build/dem_top_mute/equiv_final
+    flat func SS setup 46.7 ps hold 25.7 ps
+    flat shift FF setup 9129.9 ps hold 7.5 ps
+    rail       top mV  tile mV   sum mV  x1.25 %  limit %
+    VDD          4.58     0.00     4.58    0.818      3.0  pass
+    VDD_DEM      3.73     1.81     5.54    0.990      3.0  pass
+    VSS          5.21     2.18     7.38    1.319      3.0  pass

@@ -65,4 +65,5 @@ lp, compare free, 0.80              tile   ECO; 13.568 mW                 +27.0 
 lp, synthesis priced, w=4           tile   ECO; 12.600 mW, 54.1 % of L    +27.7           0         +5.1          0         n/a  3,680            power.rst
 lp, released pins, RVT flops        tile   sign-off, FAIL (record)        +42.2           0         +6.6          0         0    3,646            power.rst
 lp, longest search w=2, 0.75        tile   sign-off, PASS; 11.883 mW      +47.1           0         +5.6          0         0    3,477            power.rst
+make signoff, clean, 2714d22        all    release, PASS, 8 configs       +47.1, +63.5    0         +5.6, +7.4    0         0    3,477            power.rst
 ==================================  =====  =============================  ==============  ========  ============  ========  ===  ===============  ====================

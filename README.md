@@ -23,7 +23,7 @@ the hand-off views and what differs between the grades, are in
 
 ## Status
 
-### Release 1.3, power recovery (in progress)
+### Release 1.3, power recovery
 
 Release 1.3 takes back power that the 850 MHz tile's implementation spent,
 with the released RTL, pins, outline and constraints. The recovered tile,
@@ -38,6 +38,44 @@ tried are in `runs/power.rst`; the integration notes have a section
 Low-power build.
 
 ![The recovered tile, routed](doc/images/lp/dem_tile_lp_routed.png)
+
+| configuration | build | verdict | run |
+|---|---|---|---|
+| `dem_tile_lp` | 850 MHz, power-recovered | SIGNOFF PASS (29 passed) with `--release` | clean `make signoff SIGNOFF_FLAGS=--release`, record rows compared |
+| `dem_top_lp` | 850 MHz, power-recovered | SIGNOFF PASS (31 passed) with `--release` | the same |
+| `dem_tile` | 850 MHz | SIGNOFF PASS (28 passed) with `--release` | the same |
+| `dem_top` | 850 MHz | SIGNOFF PASS (30 passed) with `--release` | the same |
+| `dem_top_mute` | 850 MHz | SIGNOFF PASS (31 passed) with `--release` | the same |
+| `dem_tile_g1000` | 1 GHz | SIGNOFF PASS (28 passed) with `--release` | the same |
+| `dem_top_g1000` | 1 GHz | SIGNOFF PASS (30 passed) with `--release` | the same |
+| `dem_top_g1000_mute` | 1 GHz | SIGNOFF PASS (31 passed) with `--release` | the same |
+
+Release 1.3 was built from the sources of commit `2714d22` and is **signed
+off**: `make signoff SIGNOFF_FLAGS=--release` on a fresh checkout of that
+commit, with an empty `build/`, rebuilt both grades and the recovered tile
+from synthesis to GDS, made the ECO on each grade's released top, took the
+850 MHz ECO'd top over for `dem_top_lp`, and ran `signoff run --release` on
+each of the eight configurations in a run of its own, each with its record
+rows compared. After each grade's sign-off runs, and after those of the
+recovered tile and its top, it ran every own check of that build, each also on
+its bad input, and all of them passed or caught their bad inputs. The run
+started on 2026-12-25 at 21:08 UTC and took 334 minutes. While its 850 MHz
+grade ran, make built the 1 GHz tile and top (`make GRADE=g1000
+BUILD=build/g1000 tile top`) and the recovered tile (`make GRADE=lp
+BUILD=build/lp RELEASE_BUILD=build tile`) in the same checkout, each in its
+own build folder, and the run found them up to date. No two sign-off runs
+overlapped.
+
+The final netlists and DEFs of the six released configurations came out as
+the same files as in the clean run of release 1.2, both grades, tiles, tops
+and ECO'd tops, and so did the released abstracts; their GDS have the same
+content (`scripts/gds_same.py`, which leaves the header dates out). The
+recovered tile's synthesized and final netlists, DEF and abstract are the same
+files as in the working build whose first whole runs recorded its figures, and
+its GDS has the same content. Every figure in the eight sign-off reports
+equals that of the earlier runs (release 1.2's clean run, and the working
+build's `--release` runs of `dem_tile_lp` and `dem_top_lp`), but for the
+bench's run time. The figures below come from the clean run.
 
 | target | limit | release 1.2 | recovered | run |
 |---|---|---|---|---|
@@ -59,19 +97,11 @@ Low-power build.
 | top's equivalence with the patched RTL | every point | 644 of 644 | the same netlist and proof, 644 of 644 | `make GRADE=lp BUILD=build/lp equiv-final-lp` |
 | all instances | about 220,000 | 219,810 | 214,090 (tile 25,433, top's own 10,626) | `check-slvt-lp` |
 
-| configuration | verdict | run |
-|---|---|---|
-| `dem_tile_lp` | SIGNOFF PASS (29 passed) with `--release` | whole run on the working build, record rows compared |
-| `dem_top_lp` | SIGNOFF PASS (31 passed) with `--release` | whole run on the working build, record rows compared |
-
-The first whole runs of both wrote their record rows (28 and 30 passed, the
-record not yet compared); the `--release` runs then compared them. The
-recovered tile's own checks pass and each catches its bad input: the
-floorplan check (51.5% of the L), the pins against the released tile's, the
-final netlist's equivalence with the released RTL (63 of 63; a changed gate
-refuted), the scan shift through both chains (a cut chain caught), and the
-SLVT share. The top's own checks pass with the recovered tile netlists and
-catch theirs: flat timing in all six mode and corner points (a 600 ps sclk
+The recovered tile's own checks are the floorplan check, the pins against the
+released tile's, the final netlist's equivalence with the released RTL (a
+changed gate refuted), the scan shift through both chains (a cut chain
+caught) and the SLVT share. The top's own checks run with the recovered tile
+netlists: flat timing in all six mode and corner points (a 600 ps sclk
 caught), the IR maps (a 25 mV drop caught), the clamp, reset and power-off
 runs and the scan shift of all 18 chains, the UPF and clamp structure, the
 abstract identity (a moved pin caught), and the equivalence by the ECO'd
@@ -85,33 +115,8 @@ steps now in three lanes side by side and the recovered tile's placement,
 early checks and pin check added. A second dry run, of commit `c2bd07e`, passed
 25 of 25 in 17 minutes beside a whole sign-off run of `dem_top_lp`.
 
-The released configurations' final netlists and DEFs, rebuilt by make from a
-copy of the release build with the flow changes of this release (pins taken
-from a DEF, grade settings for density, anchors, clock tree and flops, the
-grade's hook folder, the RVT flop libraries), came out as the same files as
-those of the clean release 1.2 run, both grades, tiles, tops and ECO'd tops.
-The recovered tile, built again by make from an empty `build/lp/` beside that
-copy (commit `800e27e`), came out with the same port trace, synthesized
-netlist, final netlist, DEF, abstract and Liberty as the working build; its GDS
-differs only in the dates of its structures.
-
-**Release 1.3 is not stated yet.** The clean `make signoff
-SIGNOFF_FLAGS=--release` from a fresh checkout, which now runs all eight
-configurations one after the other, has not been run. Of the six released
-configurations, `dem_tile` and `dem_top_mute` were run again with `--release`
-on the sources of commit `800e27e` and their working build (SIGNOFF PASS, 28
-and 31 passed, record rows compared); the other four have not been run again
-on this release's sources. The
-figures above come from the whole sign-off runs of `dem_tile_lp` and
-`dem_top_lp` on the working build, whose sources are those of commit
-`054c05e` for the tile and `6f35f96` for the top's configuration (later
-commits change checks, CI and documents). Release 1.2, below, stays the
-signed-off release.
-
 Open in release 1.3:
 
-- The clean `make signoff` of all eight configurations, and the release
-  statement that waits on it.
 - The floorplan band sets the synthesis: the longest search at a power weight
   of 0.4 gave the least area and power (2,943 um2, 7.94 mW by the estimate) but
   routed to 49.3% of the L, under the band, so weight 2 (51.5%) was taken.
@@ -122,7 +127,8 @@ Open in release 1.3:
   netlist may need the clock tree settings looked at again.
 - The top's frozen check starts from the DEF that the ECO'd top's own sign-off
   run wrote, since sign-off refuses the final DEF itself, which is this top's
-  DEF byte for byte; the run folder of `dem_top_mute` must exist.
+  DEF byte for byte; the run folder of `dem_top_mute` must exist, so
+  `dem_top_lp` is signed off only after `dem_top_mute` in the same build.
 - The top's equivalence is the ECO'd top's proof, taken over because the
   netlist is the same file and every input of that proof is unchanged; it is
   not run again.
