@@ -420,8 +420,9 @@ abandoned load that held the grant shows about 3 pclk cycles later still.
 Bits     Field       Access  Reset  Description
 =======  ==========  ======  =====  ===============================================
 3:0      STATE       RO      0      sequencer state code
-4        TILES_ON    RO      0      the clamps are open
-5        PMIC_GOOD   RO      pin    ``pmic_dem_good`` through a two-stage
+4        TILES_ON    RO      0      the sequencer is in ON (the clamps open
+                                    one edge later)
+5        PMIC_GOOD   RO      0      ``pmic_dem_good`` through a two-stage
                                     synchronizer in pclk
 6        FAULT       RO      0      PMIC failure lock-out, or an abandoned
                                     power-up load waiting in LOAD_HOLD
@@ -439,8 +440,10 @@ same edge as a write that clears its bit leaves the bit set. IRQ_ENABLE is RW
 with the same layout and resets to 0. ``irq`` is high when some bit is set in both
 IRQ_STATUS and IRQ_ENABLE. It is registered, so it follows a change one pclk
 cycle later.
-Events are generated in sclk and cross to pclk, and an event that happens while
-the pclk side is in reset is lost.
+Events are generated in sclk and cross to pclk. An event that happens while
+the pclk side is in reset, or within 3 sclk cycles after that reset ends, is
+lost, and so is one that has not yet shown in IRQ_STATUS or ABANDONED when
+``srst_n`` falls.
 
 =====  ===============  =====  ==============================================
 Bit    Field            Reset  Set when
@@ -469,7 +472,9 @@ LOAD, LATENCY or ON. In other states it completes with no effect,
 because the next power-up loads all channels anyway. A pending bit clears when
 its channel is granted to the loader, since that copy contains all store writes
 that completed before it. All pending bits clear when the sequencer stops
-accepting loads. The loader takes pending channels lowest first in LATENCY and ON. In LOAD the sequencer's own loads of channels 0 to 7 go first.
+accepting loads. The loader takes pending channels lowest first in LATENCY and ON. In LOAD it
+makes only the sequencer's own loads of channels 0 to 7, and a channel made
+pending then waits for LATENCY.
 
 ABANDONED
 ^^^^^^^^^
@@ -691,8 +696,9 @@ At that step it closes the clamps, asserts the tile resets, stops the tile
 clocks, ends any grant (the load is abandoned) and lowers ``pmic_dem_en``. It
 raises PMIC_FAIL and FAULT and sets the fault lock. The lock keeps the
 sequencer in OFF, and it clears together with FAULT at the first sclk edge at
-which the synchronized POWER_REQ is 0, in any state. Software must therefore
-write POWER_REQ = 0 and then 1 to power up again.
+which the synchronized POWER_REQ is 0, in any state. A failure at an edge
+where POWER_REQ is seen 0 sets the lock and FAULT for one sclk cycle. Software
+must therefore write POWER_REQ = 0 and then 1 to power up again.
 
 ===========================================  ==================================================
 State when good falls                        Outcome
@@ -747,8 +753,7 @@ Outcomes where requests meet
        powers down, since POWER_REQ reads 0.
    * - ``srst_n`` during a load
      - The loader is cleared and the load is not reported. The tiles are reset
-       and clamped, and LOADED reads 0. If ``srst_n`` falls within 3 pclk
-       cycles after a load ended, that load may or may not be reported.
+       and clamped, and LOADED reads 0.
    * - APB access while the sclk side is in reset
      - Completes normally. STATUS reads the sclk reset values, store writes
        complete once any grant has ended, and LOAD has no effect.
