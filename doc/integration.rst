@@ -75,8 +75,9 @@ tclk   10 ns     the tester                   every flop in test, through the
 =====  ========  ===========================  ===================================
 
 sclk and pclk are asynchronous to each other. The block uses rising edges only.
-sclk must run whenever ``srst_n`` is low or the sequencer is out of OFF, and
-for 4 sclk cycles after each CTRL write. It may stop once STATUS reads OFF.
+sclk must run whenever ``srst_n`` or ``presetn`` is low or the sequencer is
+out of OFF, and for 9 pclk cycles after ``presetn`` rises and after each CTRL
+write. It may stop once STATUS reads OFF.
 pclk must run whenever ``presetn`` is low or software accesses the block, and
 for 11 pclk cycles after a CHAN_MUTE write. Loads and ``irq`` wait while it is
 stopped.

@@ -441,9 +441,9 @@ with the same layout and resets to 0. ``irq`` is high when some bit is set in bo
 IRQ_STATUS and IRQ_ENABLE. It is registered, so it follows a change one pclk
 cycle later.
 Events are generated in sclk and cross to pclk. An event that happens while
-the pclk side is in reset, or within 3 sclk cycles after that reset ends, is
-lost, and so is one that has not yet shown in IRQ_STATUS or ABANDONED when
-``srst_n`` falls.
+the pclk side is in reset is lost. One that happens within 3 sclk cycles after
+that reset ends, or has not yet shown in IRQ_STATUS or ABANDONED when
+``srst_n`` falls, may be lost.
 
 =====  ===============  =====  ==============================================
 Bit    Field            Reset  Set when
