@@ -245,3 +245,4 @@ include scripts/mute_checks.mk
 include scripts/power.mk
 include scripts/lp.mk
 include scripts/lp_top.mk
+include scripts/metal_gaps.mk

@@ -3,7 +3,7 @@
 
 LP_TARGETS := signoff-lp signoff-tile-lp signoff-top-lp lp-own-checks lp-tile-checks lp-top-checks top-lp \
     gds-top-lp check-abstract-lp check-abstract-lp-bad check-slvt-lp equiv-final-lp equiv-final-lp-bad \
-    lp-mute-checks views-lp
+    lp-mute-checks views-lp check-gaps-lp
 
 .PHONY: $(LP_TARGETS)
 
@@ -77,7 +77,8 @@ signoff-top-lp: signoff-tile-lp top-lp $(LP_FROZEN_START) $(ECO_SOURCES)/rtl/pat
 # which SIGNOFF_TILE_RUN and SIGNOFF_TOP_RUN name for this grade.
 LP_TILE_CHECKS := check-floorplan check-floorplan-bad check-pins check-pins-bad equiv-final-tile equiv-final-bad \
     scan-shift-tile scan-shift-tile-bad
-LP_TOP_CHECKS := check-abstract-lp check-abstract-lp-bad check-slvt-lp equiv-final-lp equiv-final-lp-bad lp-mute-checks views-lp
+LP_TOP_CHECKS := check-abstract-lp check-abstract-lp-bad check-slvt-lp equiv-final-lp equiv-final-lp-bad lp-mute-checks views-lp \
+    check-gaps-lp
 LP_RUN_CHECKS := flat-timing flat-timing-bad ir-maps ir-maps-bad
 
 lp-own-checks: signoff-top-lp
@@ -87,6 +88,11 @@ lp-own-checks: signoff-top-lp
 lp-tile-checks:
 	$(MAKE) $(LP_TILE_CHECKS) PINS_DEF=$(TILE)/final.def
 lp-top-checks: $(LP_TOP_CHECKS)
+
+# Metal gaps of the recovered tile and its top, across the whole layouts (scripts/metal_gaps.mk)
+check-gaps-lp: $(TILE)/final.gds $(LP_TOP)/final.gds
+	$(call metal_gaps,tile,$(TILE)/final.gds,dem_tile,$(GAPS_TILE_LAYERS))
+	$(call metal_gaps,top_lp,$(LP_TOP)/final.gds,dem_top,$(GAPS_TOP_LAYERS))
 
 # SLVT share of the recovered tile, the top's own cells and the design
 check-slvt-lp: $(LP_TOP)/final.def

@@ -166,7 +166,8 @@ signoff-mute: signoff-top mute $(ECO_SOURCES)/tb/patched
 	signoff run signoff/dem_top$(GRADE_SUFFIX)_mute.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 mute-own-checks: signoff-mute
-	$(MAKE) flat-timing-mute ir-maps-mute check-slvt-mute equiv-final-mute equiv-final-mute-bad mute-checks mute-checks-bad views-mute
+	$(MAKE) flat-timing-mute ir-maps-mute check-slvt-mute equiv-final-mute equiv-final-mute-bad mute-checks mute-checks-bad views-mute \
+	    check-gaps-mute
 
 flat-timing-mute:
 	$(MAKE) flat-timing FLAT=$(FLAT_MUTE) SIGNOFF_TOP_RUN=$(SIGNOFF_MUTE_RUN)

@@ -31,7 +31,7 @@ signoff-top: signoff-tile top
 own-checks: signoff-top
 	$(MAKE) flat-timing flat-timing-bad ir-maps ir-maps-bad scan-shift-top-xprop scan-shift-top-bad scan-shift-tile scan-shift-tile-bad check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad \
 	    check-slvt check-xprop check-clamps check-own-bad power-netlist-checks check-notch check-notch-bad check-mutant-proofs check-mutant-proofs-bad \
-	    equiv-final equiv-final-bad
+	    equiv-final equiv-final-bad check-gaps check-gaps-bad
 
 # Flat timing reads both levels' netlists and parasitics as the sign-off runs wrote them
 flat-timing:
