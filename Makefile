@@ -167,12 +167,16 @@ $(TILE)/dem_tile_%.lib: $(TILE)/views.stamp
 # Abstract and constraints of the final tile for the top
 abstract-tile: $(TILE)/dem_tile.lef
 
-$(TILE)/abstract.stamp: FORCE $(TILE)/final.odb $(TILE_SETUP) flow/dem_tile/abstract.tcl $(TILE_CONSTRAINTS)/func.sdc
+# The parts of the tile's metal and cuts that lie past its outline are added to the obstructions
+# from its GDS, so that the top's router keeps its spacing to them.
+$(TILE)/abstract.stamp: FORCE $(TILE)/final.odb $(TILE_SETUP) flow/dem_tile/abstract.tcl $(TILE_CONSTRAINTS)/func.sdc \
+        scripts/lef_overhang.py
 	$(content_stamp)
 
-$(TILE)/dem_tile.lef: $(TILE)/abstract.stamp
+$(TILE)/dem_tile.lef: $(TILE)/abstract.stamp $(TILE)/final.gds
 	$(call tile_stage,abstract)
 	test -s $(TILE)/dem_tile.sdc
+	$(PYTHON_LAYOUT) scripts/lef_overhang.py $@ $(TILE)/final.gds --cell dem_tile
 
 # Pictures of the placed and the final tile
 picture-tile: $(TILE)/placed.png $(TILE)/final.png

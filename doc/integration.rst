@@ -675,6 +675,13 @@ supply pins ``VDD``, ``VDD_DEM`` and ``VSS`` are the top's M9 straps, which lie
 under the bumps. The signal pins are those of the floorplan, on M4 at the west
 edge and on M5 at the channel feet.
 
+The top's drawn shapes reach up to 23 nm past the die at the south and north
+edges: the rails of the end margins' and channels' edge rows, the tiles' edge
+rails and vias (see Tile abstract), and the ends of the M9 straps (9 nm). The
+LEF blocks each of these parts where it lies, outside the die, on its layer
+(``scripts/lef_overhang.py``, from the top's GDS), and the chip's metal must
+keep the kit's spacing to them.
+
 Top timing views
 ~~~~~~~~~~~~~~~~
 
@@ -696,6 +703,16 @@ included, so nothing of the top is placed or routed there below M7. Signal
 pins are on the edges given in the Kumamoto-DEM specification (section Tile
 placement). The ``VDD`` and ``VSS`` pins are M6 straps over the L, and the top
 connects ``VDD`` to VDD_DEM.
+
+The tile's drawn shapes reach past the bounding box at the south and north
+edges: the rails of the edge rows, centred on the edge, by 9 nm on M1 and M2,
+and the vias that tie them to the M5 straps by up to 23 nm (M3 17 nm, M4
+12 nm, M5 23 nm, and their cuts). The LEF blocks each of these parts as well,
+where it lies, as further rectangles of its obstruction section
+(``scripts/lef_overhang.py`` takes them from the tile's GDS). A router that
+reads the LEF then keeps its spacing to them. They are not a band along the
+whole edge, since on M3 that would cover the outer ends of the north edge's
+pins. A level that places the tile must leave them free of its own metal.
 
 Power intent
 ~~~~~~~~~~~~
@@ -1021,8 +1038,13 @@ What was not checked
        counted, but no chip floorplan has placed or routed against them.
    * - The GDS beyond its cells
      - The read-back counts the top cell and its instances. Design rules and
-       layout against schematic are sign-off's, which reads the kit's deck on a
-       sample of windows only.
+       layout against schematic are sign-off's, which reads the flow's deck on
+       a sample of windows only, and that deck leaves out gaps whose facing
+       edges are short. ``make check-gaps`` (``scripts/metal_gaps.py``)
+       measures every gap on M1 to M9 of the whole tile and top, at any edges
+       and corners, against the smallest spacing that the kit allows on each
+       layer. The deck's other rules are not applied outside sign-off's
+       windows.
    * - Parasitic values
      - The read-back proves that every loaded net has parasitics, not their
        values, which come from the same extraction as sign-off's.

@@ -165,12 +165,13 @@ $(LP_VIEW_TOP)/dem_top.upf: upf/dem_top.upf
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_WORK)/dem_top_lp_abstract.stamp: FORCE $(LP_TOP)/final.odb $(TOP_SETUP) flow/dem_top/abstract.tcl
+$(VIEW_WORK)/dem_top_lp_abstract.stamp: FORCE $(LP_TOP)/final.odb $(TOP_SETUP) flow/dem_top/abstract.tcl scripts/lef_overhang.py
 	$(content_stamp)
 
-$(LP_VIEW_TOP)/dem_top.lef: $(VIEW_WORK)/dem_top_lp_abstract.stamp
+$(LP_VIEW_TOP)/dem_top.lef: $(VIEW_WORK)/dem_top_lp_abstract.stamp $(LP_TOP)/final.gds
 	$(call view_run,flow/dem_top/abstract.tcl,$(LP_TOP_ENV) VIEW_DIR=$(LP_VIEW_TOP),dem_top_lp_abstract)
 	grep -h '^abstract\|^notch' $(VIEW_WORK)/dem_top_lp_abstract.log
+	$(PYTHON_LAYOUT) scripts/lef_overhang.py $@ $(LP_TOP)/final.gds --cell dem_top
 
 $(VIEW_WORK)/dem_top_lp_sdc.stamp: FORCE $(LP_TOP)/final.odb $(TOP_SETUP) flow/dem_top/sdc.tcl
 	$(content_stamp)

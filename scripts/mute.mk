@@ -104,12 +104,13 @@ $(VIEW_MUTE)/dem_top.upf: upf/dem_top.upf
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_WORK)/dem_top_mute_abstract.stamp: FORCE $(MUTE)/final.odb $(TOP_SETUP) flow/dem_top/abstract.tcl
+$(VIEW_WORK)/dem_top_mute_abstract.stamp: FORCE $(MUTE)/final.odb $(TOP_SETUP) flow/dem_top/abstract.tcl scripts/lef_overhang.py
 	$(content_stamp)
 
-$(VIEW_MUTE)/dem_top.lef: $(VIEW_WORK)/dem_top_mute_abstract.stamp
+$(VIEW_MUTE)/dem_top.lef: $(VIEW_WORK)/dem_top_mute_abstract.stamp $(MUTE)/final.gds
 	$(call view_run,flow/dem_top/abstract.tcl,$(MUTE_ENV) VIEW_DIR=$(VIEW_MUTE),dem_top_mute_abstract)
 	grep -h '^abstract\|^notch' $(VIEW_WORK)/dem_top_mute_abstract.log
+	$(PYTHON_LAYOUT) scripts/lef_overhang.py $@ $(MUTE)/final.gds --cell dem_top
 
 $(VIEW_WORK)/dem_top_mute_sdc.stamp: FORCE $(MUTE)/final.odb $(TOP_SETUP) flow/dem_top/sdc.tcl
 	$(content_stamp)

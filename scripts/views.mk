@@ -92,13 +92,15 @@ $(VIEW_TOP)/dem_top.upf: upf/dem_top.upf
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Top abstract: the die blocked but for the notches
-$(VIEW_WORK)/dem_top_abstract.stamp: FORCE $(TOP)/final.odb $(TOP_SETUP) flow/dem_top/abstract.tcl
+# Top abstract: the die blocked but for the notches, and the metal and cuts that lie past the die
+# (the edge rows' rails and the tiles' at the south and north edges) blocked where they are
+$(VIEW_WORK)/dem_top_abstract.stamp: FORCE $(TOP)/final.odb $(TOP_SETUP) flow/dem_top/abstract.tcl scripts/lef_overhang.py
 	$(content_stamp)
 
-$(VIEW_TOP)/dem_top.lef: $(VIEW_WORK)/dem_top_abstract.stamp
+$(VIEW_TOP)/dem_top.lef: $(VIEW_WORK)/dem_top_abstract.stamp $(TOP)/final.gds
 	$(call view_run,flow/dem_top/abstract.tcl,$(TOP_ENV) VIEW_DIR=$(VIEW_TOP),dem_top_abstract)
 	grep -h '^abstract\|^notch' $(VIEW_WORK)/dem_top_abstract.log
+	$(PYTHON_LAYOUT) scripts/lef_overhang.py $@ $(TOP)/final.gds --cell dem_top
 
 # Top constraints of each mode, written by the router
 $(VIEW_WORK)/dem_top_sdc.stamp: FORCE $(TOP)/final.odb $(TOP_SETUP) flow/dem_top/sdc.tcl

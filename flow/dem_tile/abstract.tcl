@@ -8,7 +8,10 @@ write_abstract_lef -bloat_occupied_layers $build/dem_tile.lef
 write_sdc $build/dem_tile.sdc
 
 # The tile blocks its whole bounding box on M1 to M6, notch included. The obstructions as
-# written run 23 nm past the box with the edge rails, so they are replaced by the box itself.
+# written run 23 nm past the south and north edges on every layer, the most that any layer's
+# shapes stick out, and would cover the outer ends of the M3 pins on the north edge. They are
+# replaced by the box itself, and the make rule then adds the shapes that lie past the box, layer
+# by layer and where they are, from the tile's GDS.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set box [format "%.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
