@@ -528,18 +528,18 @@ Share                  Fed from              Limit (workload)  Measured
 =====================  ====================  ================  ===========================
 tile, ``VDD`` and      the tile's M6 pins    0.4%              0.273%
 ``VSS``
-top, VDD               the bumps             2.0%              0.626%
+top, VDD               the bumps             2.0%              0.807%
 top, VDD_DEM           the bumps             2.0%              0.633%
-top, VSS               the bumps             2.0%              0.805%
+top, VSS               the bumps             2.0%              0.732%
 =====================  ====================  ================  ===========================
 
 The workload is the peak case, all eight channels on full-scale four-carrier
 signals with coefficients that notch those carriers. Sign-off's power check
-gives 14.11 mW for a tile and 115.41 mW for
+gives 14.11 mW for a tile and 115.40 mW for
 the whole block at TT on it. ``make ir-maps`` adds the worst drop of each level,
 scales the sum by 1.25 and holds it to 3%. It gives
-0.78% on VDD, 1.12% on VDD_DEM and
-1.35% on VSS. The drop in the package and the board comes
+1.01% on VDD, 1.12% on VDD_DEM and
+1.26% on VSS. The drop in the package and the board comes
 on top of these figures.
 
 The maps below show the drop at every cell through both levels at 1.25 times
@@ -549,9 +549,9 @@ out in the tile's orientation. The worst point of a map is therefore at most
 the figure above, which adds the two worst cases wherever they are. The pads of
 the rail's own bumps are drawn in white and the notches in grey. The maps are
 drawn by ``make doc-images`` (``scripts/ir_pictures.py``) from the IR runs of
-the whole sign-off of both levels on the sources of commit f463f56. The clean
-builds of commits f5858cf and 8755d11 repeated those runs' figures exactly, and
-the maps drawn from the first of them are the same pixel for pixel.
+the whole sign-off runs of ``dem_tile`` and ``dem_top`` in release 1.3.1 (the
+runs named in ``runs/tile_edge.rst``). These figures and maps are that
+release's; the tile's share is unchanged since release 1.0.
 
 .. image:: images/ir_VDD.png
    :alt: Static drop on VDD at 1.25 times the peak workload
@@ -774,15 +774,16 @@ The power on the workload, from the whole sign-off runs at TT:
 Configuration             release 1.2  low-power   target
 ========================  ===========  ==========  =================
 tile                      14.109 mW    11.883 mW   at most 12.70 mW
-top with its eight tiles  115.46 mW    97.65 mW    at most 104.50 mW
+top with its eight tiles  115.46 mW    97.66 mW    at most 104.50 mW
 ========================  ===========  ==========  =================
 
 The low-power tile keeps setup slack of +47.1 ps at SS (release 1.2: +48.1
 ps) and hold of +5.6 ps at FF. Its IR share is 0.311 % of the supply, against
 0.273 % before and the tile's 0.4 %, because the same current flows in a
 denser compare array. Both low-power configurations give SIGNOFF PASS with
-``--release`` in release 1.3, beside the six released ones. The record of the
-recovery is ``runs/power.rst``.
+``--release`` in release 1.3, beside the six released ones, and again in
+release 1.3.1, whose top is the new ``dem_top_mute`` (97.66 mW there, 97.65 mW
+in release 1.3). The record of the recovery is ``runs/power.rst``.
 
 Checks outside sign-off
 -----------------------
@@ -916,6 +917,25 @@ turned into a buffer and one clamp enable tied high (structure), one clamp
 enable tied open (power-off), a tile flop without its reset and the second
 stage of the sclk reset synchronizer without its reset (reset), and a UPF with
 ``u_tile5`` left out of PD_DEM.
+
+Metal gaps
+~~~~~~~~~~
+
+Sign-off's DRC reads the flow's deck on a sample of windows, and that deck's
+M2 and M3 spacing rules leave out gaps whose facing edges are short. ``make
+check-gaps`` (``scripts/metal_gaps.py``) reads the whole GDS of the tile (M1
+to M6) and of the top (M1 to M9) with its hierarchy and measures every gap
+between two shapes of one layer at any edges and corners. Each gap must be at
+least the smallest spacing that any of the kit's rules allows on its layer:
+18 nm on M1 to M3, 24 nm on M4 and M5, 32 nm on M6 and M7, 40 nm on M8 and
+M9. The check lists each gap below that with its place, width and facing
+edge lengths, and fails; it also fails when a file, cell or layer is missing.
+It does not apply the larger spacings that the kit asks between short edges.
+``check-gaps-mute`` and ``check-gaps-lp`` run it on the ECO'd and recovered
+tops. ``check-gaps-bad`` draws, on M2 and on M3 of a copy of the tile's GDS,
+a line end 10 nm from a wire's side and two wires 15 nm apart with a short
+stub, and fails unless the check lists all four where they were drawn and a
+missing file fails too.
 
 Results
 ~~~~~~~

@@ -333,19 +333,21 @@ about 550, well under 800.
 Measured
 ~~~~~~~~
 
-The figures so far come from the ECO stage of each grade (``make eco-mute``
-and ``make GRADE=g1000 eco-mute``), from its synthesis log and its own timing
-on extracted wires, setup at SS and hold at FF. The sign-off figures come
-later.
+The figures come from the ECO stage of each grade (``make eco-mute`` and
+``make GRADE=g1000 eco-mute``), from its synthesis log and its own timing on
+extracted wires, setup at SS and hold at FF, on the tops of release 1.3.1.
+Release 1.2's ECO on the earlier tops gave 357 and 389 cells added, +36.7 and
++29.9 ps of setup. Sign-off's own counts are in the README and the run
+records.
 
 ==================================  ===================  ===================
 Figure                              850 MHz              1 GHz
 ==================================  ===================  ===================
 patch cells, synthesized            239                  239
-cells added, patch and repair       357                  389
-fill and decap removed              368                  377
-worst setup slack, ECO stage        +36.7 ps             +29.9 ps
-worst hold slack, ECO stage         +12.5 ps             +12.3 ps
+cells added, patch and repair       369                  386
+fill and decap removed              366                  350
+worst setup slack, ECO stage        +125.3 ps            +4.2 ps
+worst hold slack, ECO stage         +11.8 ps             +11.1 ps
 sign-off                            see the run record   see the run record
 ==================================  ===================  ===================
 

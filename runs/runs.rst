@@ -66,4 +66,11 @@ lp, synthesis priced, w=4           tile   ECO; 12.600 mW, 54.1 % of L    +27.7 
 lp, released pins, RVT flops        tile   sign-off, FAIL (record)        +42.2           0         +6.6          0         0    3,646            power.rst
 lp, longest search w=2, 0.75        tile   sign-off, PASS; 11.883 mW      +47.1           0         +5.6          0         0    3,477            power.rst
 make signoff, clean, 2714d22        all    release, PASS, 8 configs       +47.1, +63.5    0         +5.6, +7.4    0         0    3,477            power.rst
+gap check, release 1.3 layouts      top    own check, FAIL (M2 15 nm)     n/a             n/a       n/a           n/a       n/a  n/a              tile_edge.rst
+1 GHz top, new tile abstract        top    route, FAIL (scan_en)          -60.3           -179.4    +12.4         0         n/a  n/a              tile_edge.rst
+850 MHz top, new tile abstract      top    sign-off, FAIL (record)        +156.5          0         +11.4         0         0    1,397            tile_edge.rst
+release runs, 1.3.1, 850 MHz        both   release, PASS x3               +48.1..+156.5   0         +5.3..+11.4   0         0    3,531, 1,397     tile_edge.rst
+release runs, 1.3.1, recovered      both   release, PASS x2               +47.1, +155.2   0         +5.6, +6.0    0         0    3,477, 1,437     tile_edge.rst
+1 GHz top, 1.3.1, first run         top    sign-off, FAIL (record)        +58.0           0         +13.7         0         0    1,440            tile_edge.rst
+release runs, 1.3.1, 1 GHz          both   release, PASS x3               +18.7..+58.0    0         +4.2..+13.7   0         0    3,443, 1,440     tile_edge.rst
 ==================================  =====  =============================  ==============  ========  ============  ========  ===  ===============  ====================

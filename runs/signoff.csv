@@ -50,50 +50,50 @@ dem_top,core_area_um2,87867.5
 dem_top,die_area_um2,87867.5
 dem_top,excepted_endpoints,10636
 dem_top,exceptions,17
-dem_top,hold_slack_ns,0.002872
+dem_top,hold_slack_ns,0.011449
 dem_top,max_delays_ns,11.176
 dem_top,period_ns,1.176
-dem_top,power_mw,115.407
-dem_top,setup_slack_ns,0.064177
+dem_top,power_mw,115.399
+dem_top,setup_slack_ns,0.156548
 dem_top,synth_cells,7368
 dem_top,timed_endpoints,13457
-dem_top,wire_length_um,153019
+dem_top,wire_length_um,150528
 dem_top_g1000,bench_latency_cycles,6
 dem_top_g1000,bench_samples_per_cycle,8
 dem_top_g1000,bench_workload_from_ns,4268
 dem_top_g1000,bench_workload_to_ns,6268
-dem_top_g1000,cell_area_um2,1399.85
+dem_top_g1000,cell_area_um2,1440.17
 dem_top_g1000,core_area_um2,87867.5
 dem_top_g1000,die_area_um2,87867.5
 dem_top_g1000,excepted_endpoints,10636
 dem_top_g1000,exceptions,17
-dem_top_g1000,hold_slack_ns,0.009015
+dem_top_g1000,hold_slack_ns,0.013686
 dem_top_g1000,max_delays_ns,11
 dem_top_g1000,period_ns,1
-dem_top_g1000,power_mw,132.727
-dem_top_g1000,setup_slack_ns,0.060935
+dem_top_g1000,power_mw,132.803
+dem_top_g1000,setup_slack_ns,0.058024
 dem_top_g1000,synth_cells,7342
 dem_top_g1000,timed_endpoints,13457
-dem_top_g1000,wire_length_um,149922
+dem_top_g1000,wire_length_um,150979
 dem_top_g1000_mute,bench_latency_cycles,6
 dem_top_g1000_mute,bench_mute_latency_max_ns,63.2
 dem_top_g1000_mute,bench_mute_latency_min_ns,13.2
 dem_top_g1000_mute,bench_samples_per_cycle,8
 dem_top_g1000_mute,bench_workload_from_ns,4268
 dem_top_g1000_mute,bench_workload_to_ns,6268
-dem_top_g1000_mute,cell_area_um2,1442.38
+dem_top_g1000_mute,cell_area_um2,1482.01
 dem_top_g1000_mute,core_area_um2,87867.5
 dem_top_g1000_mute,die_area_um2,87867.5
 dem_top_g1000_mute,excepted_endpoints,10864
 dem_top_g1000_mute,exceptions,17
-dem_top_g1000_mute,hold_slack_ns,0.003836
+dem_top_g1000_mute,hold_slack_ns,0.0053
 dem_top_g1000_mute,max_delays_ns,11
 dem_top_g1000_mute,period_ns,1
-dem_top_g1000_mute,power_mw,132.804
-dem_top_g1000_mute,setup_slack_ns,0.059435
+dem_top_g1000_mute,power_mw,132.874
+dem_top_g1000_mute,setup_slack_ns,0.018747
 dem_top_g1000_mute,synth_cells,7378
 dem_top_g1000_mute,timed_endpoints,13671
-dem_top_g1000_mute,wire_length_um,155286
+dem_top_g1000_mute,wire_length_um,156026
 dem_top_lp,bench_latency_cycles,6
 dem_top_lp,bench_mute_latency_max_ns,63.784
 dem_top_lp,bench_mute_latency_min_ns,13.592
@@ -105,14 +105,14 @@ dem_top_lp,core_area_um2,87867.5
 dem_top_lp,die_area_um2,87867.5
 dem_top_lp,excepted_endpoints,10864
 dem_top_lp,exceptions,17
-dem_top_lp,hold_slack_ns,0.007353
+dem_top_lp,hold_slack_ns,0.006002
 dem_top_lp,max_delays_ns,11.176
 dem_top_lp,period_ns,1.176
-dem_top_lp,power_mw,97.6496
-dem_top_lp,setup_slack_ns,0.063515
+dem_top_lp,power_mw,97.6588
+dem_top_lp,setup_slack_ns,0.155202
 dem_top_lp,synth_cells,7480
 dem_top_lp,timed_endpoints,13671
-dem_top_lp,wire_length_um,157569
+dem_top_lp,wire_length_um,155608
 dem_top_mute,bench_latency_cycles,6
 dem_top_mute,bench_mute_latency_max_ns,63.784
 dem_top_mute,bench_mute_latency_min_ns,13.592
@@ -124,11 +124,11 @@ dem_top_mute,core_area_um2,87867.5
 dem_top_mute,die_area_um2,87867.5
 dem_top_mute,excepted_endpoints,10864
 dem_top_mute,exceptions,17
-dem_top_mute,hold_slack_ns,0.007353
+dem_top_mute,hold_slack_ns,0.006002
 dem_top_mute,max_delays_ns,11.176
 dem_top_mute,period_ns,1.176
-dem_top_mute,power_mw,115.463
-dem_top_mute,setup_slack_ns,0.064177
+dem_top_mute,power_mw,115.472
+dem_top_mute,setup_slack_ns,0.155202
 dem_top_mute,synth_cells,7480
 dem_top_mute,timed_endpoints,13671
-dem_top_mute,wire_length_um,157569
+dem_top_mute,wire_length_um,155608

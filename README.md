@@ -23,9 +23,115 @@ the hand-off views and what differs between the grades, are in
 
 ## Status
 
+### Release 1.3.1, spacing at the tile edges
+
+Release 1.3's five top layouts (`dem_top`, `dem_top_mute`, `dem_top_g1000`,
+`dem_top_g1000_mute`, `dem_top_lp`) had a top-level M2 wire 15 nm from the
+south rail of `u_tile4`, at (10.017, 92.311) um, under the kit's 18 nm.
+Sign-off passed them. Its DRC reads the flow's deck on a sample of windows
+(188 of the top's 936 windows of 10 um), and the deck's M2 and M3 spacing
+rules drop gaps whose markers touch edges of 36 nm or less.
+
+The cause was the tile's abstract. The tile's edge-row rails are centred on
+its outline, so they reach 9 nm past it on M1 and M2. The vias that tie them to
+the grid reach up to 23 nm past it. The tile's LEF blocked only the outline,
+so the top's router kept its wire 24 nm from the box and 15 nm from the rail.
+The LEF now also blocks every part of the tile's metal and cuts that lies
+outside the outline, where it lies (`scripts/lef_overhang.py`, from the
+tile's GDS). The top's abstracts do the same for the parts of the top that lie
+outside the die.
+
+Every top was built again, and the ECO of each grade was made again on its new
+top. `dem_top_lp` again takes over the new `dem_top_mute`. The tiles go
+through the same steps as before up to their abstracts, and their sign-off
+figures are release 1.3's. The recovered tile's LEF is still the 850 MHz
+tile's, byte for byte. At 1 GHz the top's
+flow constraints now release `scan_en`'s setup on sclk into the eight tile
+gates' test enables, as they already did into the tiles' pins. No sign-off
+mode times that path on sclk. The record is `runs/tile_edge.rst`.
+
+A new own check, `make check-gaps` (`scripts/metal_gaps.py`), measures
+every gap between two shapes of one layer on M1 to M9 of the whole tile and
+top layouts. It counts gaps at any edges and corners, and holds each to the
+smallest spacing that the kit allows on that layer. `check-gaps-mute` and, with
+`GRADE=lp`, `check-gaps-lp` do the same for the ECO'd and recovered tops.
+`check-gaps-bad` draws four such gaps into a copy of the tile's GDS, and the
+check must list all four where they were drawn. On release 1.3's layouts the
+check listed the fault: 7 gaps of 15 nm on M2 at 850 MHz, and 10 at 1 GHz. On
+the new layouts it finds none on any layer of any tile or top.
+
+| configuration | build | verdict | run |
+|---|---|---|---|
+| `dem_top` | 850 MHz | SIGNOFF PASS (30 passed) with `--release` | whole run on the working build, record rows compared |
+| `dem_top_mute` | 850 MHz | SIGNOFF PASS (31 passed) with `--release` | the same |
+| `dem_top_lp` | 850 MHz, power-recovered | SIGNOFF PASS (31 passed) with `--release` | the same |
+| `dem_top_g1000` | 1 GHz | SIGNOFF PASS (30 passed) with `--release` | the same |
+| `dem_top_g1000_mute` | 1 GHz | SIGNOFF PASS (31 passed) with `--release` | the same |
+| `dem_tile` | 850 MHz | SIGNOFF PASS (28 passed) with `--release` | the same; tile unchanged |
+| `dem_tile_g1000` | 1 GHz | SIGNOFF PASS (28 passed) with `--release` | the same; tile unchanged |
+| `dem_tile_lp` | 850 MHz, power-recovered | SIGNOFF PASS (29 passed) with `--release` | the same; tile unchanged |
+
+The whole runs were made one at a time, in one build of the sources of commit
+`f304483` (the documents and run records came later), from synthesis to GDS
+at both grades and for the recovered tile. The record rows of the five tops
+were renewed first, with `--record` and `--only` on the checks whose figures
+moved, and each `--release` run then compared all of them. The three tiles
+were rebuilt with only the abstract step changed. Their sign-off figures are
+those of release 1.3's record, and each passed its record check. Every own
+check of the five tops passed and caught its bad input (equivalence of the
+final netlists, flat timing, IR maps, the reset, clamp, power-off and mute
+runs, the scan shift of all 18 chains, SLVT share, floorplan, UPF and clamp
+structure, views read back, metal gaps). The own checks of the tiles and
+of the RTL alone (floorplan and scan shift of the tile, the four-state reset
+and clamp runs on the RTL, the notch response, the mutant proofs), whose
+inputs are unchanged since release 1.3, ran again for the recovered tile only
+(`make GRADE=lp ... lp-tile-checks`). Release 1.3.1 has **not** had a clean `make
+signoff SIGNOFF_FLAGS=--release` from an empty `build/`.
+
+| target | limit | release 1.3 | release 1.3.1 | run |
+|---|---|---|---|---|
+| gaps below the kit's smallest spacing, M1 to M9, whole layouts | none | 850 MHz top 7, 1 GHz top 10 (M2, 15 nm, one wire) | none in any tile or top | `make check-gaps`, `check-gaps-mute`, `check-gaps-lp` |
+| 850 MHz top, setup at SS, hold at FF, every mode | 0 | +64.2 ps, +2.9 ps | +156.5 ps, +11.4 ps | whole sign-off run |
+| 850 MHz ECO'd top, setup, hold | 0 | +64.2 ps, +7.4 ps | +155.2 ps, +6.0 ps | whole sign-off run |
+| 850 MHz ECO: cells added, nets rerouted; moved, removed, resized | 450, 800; 0 | 357, 572; 0 | 369, 631; 0 | sign-off frozen check |
+| 850 MHz flat timing, both levels, every mode (top; ECO'd top) | 0 | setup +48.0 ps, hold +5.3 ps | setup +48.0 ps, hold +5.3 ps; the same | `make flat-timing`, `flat-timing-mute` |
+| 850 MHz IR at 1.25 x peak, through the levels (top; ECO'd top) | 3% | VDD 0.82%, VDD_DEM 1.12%, VSS 1.35% (ECO'd top) | VDD 1.01%, VDD_DEM 1.12%, VSS 1.26%; VDD 1.03%, the others the same | `make ir-maps`, `ir-maps-mute` |
+| 850 MHz power on the workload (top; ECO'd top) | none given | 115.41 mW; 115.46 mW | 115.40 mW; 115.47 mW | whole sign-off runs |
+| `dem_top_lp` setup, hold | 0 | +63.5 ps, +7.4 ps | +155.2 ps, +6.0 ps | whole sign-off run |
+| `dem_top_lp` power | at most 104.50 mW | 97.65 mW | 97.66 mW | whole sign-off run |
+| `dem_top_lp` flat timing; IR at 1.25 x peak | 0; 3% | setup +46.7 ps, hold +7.5 ps; VDD 0.82%, VDD_DEM 0.99%, VSS 1.32% | setup +46.7 ps, hold +6.2 ps; VDD 1.03%, VDD_DEM 0.99%, VSS 1.23% | `make GRADE=lp BUILD=build/lp flat-timing ir-maps` |
+| 1 GHz top, setup, hold | 0 | +60.9 ps, +9.0 ps | +58.0 ps, +13.7 ps | whole sign-off run |
+| 1 GHz ECO'd top, setup, hold | 0 | +59.4 ps, +3.8 ps | +18.7 ps, +5.3 ps | whole sign-off run |
+| 1 GHz ECO: cells added, nets rerouted; moved, removed, resized | 450, 800; 0 | 389, 633; 0 | 386, 606; 0 | sign-off frozen check |
+| 1 GHz flat timing (top; ECO'd top) | 0 | setup +36.5 ps, hold +4.1 ps (ECO'd top) | setup +36.5 ps, hold +4.2 ps; the same | `make GRADE=g1000 flat-timing`, `flat-timing-mute` |
+| 1 GHz IR at 1.25 x peak (top; ECO'd top) | 3% | VDD 0.97%, VDD_DEM 1.26%, VSS 1.70% (ECO'd top) | VDD 0.99%, VDD_DEM 1.26%, VSS 1.63%; VDD 1.00%, the others the same | `make GRADE=g1000 ir-maps`, `ir-maps-mute` |
+| 1 GHz power (top; ECO'd top) | none given | 132.73 mW; 132.80 mW | 132.80 mW; 132.87 mW | whole sign-off runs |
+| final netlists equal to the RTL (top; ECO'd top with the patched RTL) | every point | 644 of 644 | 644 of 644 at both grades; a changed gate refuted | `make equiv-final`, `equiv-final-mute` |
+
+Open in release 1.3.1:
+
+- Sign-off's DRC check (tool): it reads the flow's deck on 188 of the top's
+  936 windows of 10 um, and the deck's M2 and M3 spacing rules leave out gaps
+  whose markers touch edges of 36 nm or less. Sign-off could not show this
+  release's fault. The own gap check stands in for gaps below each layer's
+  smallest spacing over the whole layouts. The deck's other rules are applied
+  only in sign-off's windows. This includes its larger spacings for short
+  edges (25 to 31 nm on M2 and M3). No pending row is kept, because sign-off's
+  DRC passes on the mended layouts. Sign-off asks for a row with nothing
+  failing under it to be removed.
+- The 1 GHz ECO'd top keeps +18.7 ps of setup at sign-off, against +59.4 ps in
+  release 1.3. The ECO stage itself ended at +4.2 ps on the router's own
+  timing.
+- The 1 GHz flow constraints release `scan_en`'s setup on sclk into the tile
+  gates. The argument for that is the modes' case analysis, as written in
+  `constraints/dem_top_g1000/flow.sdc`; no bench asserts it.
+- Release 1.3's open items below still stand.
+
 ### Release 1.3, power recovery
 
-Release 1.3 takes back power that the 850 MHz tile's implementation spent,
+Release 1.3.1 above replaces this release's five top layouts; the figures of
+this section are release 1.3's. Release 1.3 takes back power that the 850 MHz
+tile's implementation spent,
 with the released RTL, pins, outline and constraints. The recovered tile,
 `dem_tile_lp`, is built by `make GRADE=lp BUILD=build/lp` into `build/lp/`,
 with its own flow settings in `flow/grade_lp.tcl`: synthesis and layout priced
@@ -350,12 +456,13 @@ which also says which tool runs each step. Nothing is fetched from outside.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the landing checks, in three lanes side by side: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile through global placement and scan stitching with its equivalence proof and floorplan check, the top's synthesis, the early sign-off checks of both levels, the reset and clamp simulations, the notch response of the coefficients, and the floorplan check on its bad inputs; for the 1 GHz grade the function of both levels, the tile's flow through global placement, the top's synthesis and the early checks; for the channel mute the patched sources, the patched top's design and bench at both grades, and the synthesis of the patched RTL and of the patch logic; for the power-recovered tile its flow through global placement with the equivalence proof and floorplan check, its early sign-off checks and its pins against the released tile's |
-| `make signoff` | (with `SIGNOFF_FLAGS=--release` for a release) both grades, one after the other, and then the power-recovered tile and its top: both levels from a clean checkout to GDS, then the channel-mute ECO on each top, the whole sign-off of each of the three configurations of a grade, then flat timing, IR maps, the scan shift simulations, the floorplan checks, the equivalence proofs of the final netlists, the power-off, reset and clamp simulations on the final netlists and the other own checks, each with its bad input |
+| `make signoff` | (with `SIGNOFF_FLAGS=--release` for a release) both grades, one after the other, and then the power-recovered tile and its top: both levels from a clean checkout to GDS, then the channel-mute ECO on each top, the whole sign-off of each of the three configurations of a grade, then flat timing, IR maps, the scan shift simulations, the floorplan checks, the equivalence proofs of the final netlists, the power-off, reset and clamp simulations on the final netlists, the metal gap check and the other own checks, each with its bad input |
 | `make eco-mute`, `make mute` | the channel-mute ECO on the grade's released top: the patched sources in `build/eco/`, the patched RTL's synthesis (the equivalence reference), the patch logic, the ECO stage, GDS with the tiles merged and the picture, in `build/dem_top_mute/` |
 | `make views-mute`, `make mute-checks`, `make equiv-final-mute` | the ECO'd top's hand-off views under `build/views/dem_top_mute/`, each read back; its netlist checks with channels muted (`mute-checks-bad` their bad inputs); its equivalence with the patched RTL (`equiv-final-mute-bad` refutes the released netlist) |
 | `make GRADE=g1000 TARGET` | any target below for the 1 GHz grade, in `build/g1000/` |
 | `make GRADE=lp BUILD=build/lp TARGET` | the power-recovered tile: `tile`, `signoff-tile-lp`, `top-lp`, `signoff-top-lp`, `lp-tile-checks`, `lp-top-checks`, `views-lp`, or `signoff-lp` for all of it; `power-breakdown POWER_RUN=build/signoff/NAME` breaks a sign-off run's power down by unit, cell class and layer |
 | `make views` | the hand-off views of both levels under `build/views/`, each read back: LEF, GDS, Liberty at SS, TT and FF, netlist, SPEF of each corner, SDC of each mode, and the UPF |
+| `make check-gaps`, `make check-gaps-mute` | every gap between two shapes of one metal layer on M1 to M9 of the whole tile and top layouts (the ECO'd top's), against the smallest spacing that the kit allows on that layer; `check-gaps-bad` its bad input, `GRADE=lp ... check-gaps-lp` the recovered tile and its top |
 | `make doc-images`, `make doc-tables` | the IR maps and layout picture of the integration notes, and their notch and bump tables |
 | `make tile` | the tile through GDS, abstract and timing views |
 | `make top` | the top through GDS with the tiles merged |
